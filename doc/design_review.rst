@@ -1,0 +1,109 @@
+Rockrose-WFE tile: design review
+================================
+
+The plan was reviewed before design work by reading it against the
+specification, once for ordinary operation, once for limits, errors and
+mode changes, and once for budgets. A second review of the plan read it
+for collisions at the ports and in the formats. Each finding below was
+shown with a concrete failing case. A row is closed only when the test or
+run that covers it has passed, and the state names that run.
+
+Findings
+--------
+
+======= ======== ===============================================================
+id      severity failing case
+======= ======== ===============================================================
+DR-1    serious  Slot 0 parks on X while slot 1 walks. X's record reaches stage
+                 H while slot 1's node is in S. Holding the replay waits out
+                 slot 1's run of hits, far beyond the 12-cycle response bound,
+                 and a single ``fill_slot`` cannot wake two slots waiting on X.
+DR-2    serious  All eight slots are parked, so all eight entries are busy. Entry
+                 0's response wakes slot 0, whose next child misses while entry
+                 0 is still draining. A ninth entry is needed and the plan had no
+                 back-pressure.
+DR-3    serious  Lane 0 waits on X in entry E. X is replayed at the header. Lane
+                 2 then misses X, its lookup runs before the tag write and
+                 misses, and it merges into E, which is draining. X is never sent
+                 again and lane 2's group hangs.
+DR-4    serious  The response path was 9 cycles plus one a beat, 13 at 4 or 5
+                 units against the bound of 12.
+DR-5    serious  Shifting the signed difference before the magnitude rounds
+                 toward minus infinity: -17 at level 4 gives 2 where +17 gives
+                 1, so with a threshold of 2 one member accepts a node that its
+                 mirror image opens.
+DR-6    serious  After a core reset alone, an old answer for entry 0 is replayed
+                 into a new miss's group, an old descriptor fills a slot asked
+                 for again, and old credits push a counter past its depth.
+DR-7    serious  Cache valid bits in the tag macro are unknown after reset, so
+                 the first lookup makes ``req_valid`` unknown. Registers behind a
+                 clock gate that is off during reset never see the reset.
+DR-8    serious  26,000 cells at 53% need a 2:1 lane of about 145 x 73 um, 11 um
+                 lower than the upright node buffer.
+DR-9    serious  The 520 interaction-list port buffers had no legal place: the gap
+                 east of the lanes was 2 to 4 um, too narrow for tap rows.
+DR-10   moderate The crossbar spine is about 280 um, not 180.
+R2-1    serious  Slot 0 parks on 0x000110. A sibling record 0x113 of the same
+                 response arrives late, after slot 0 has parked again on
+                 0x000180. The fill port carried only the tag (0x0001), which
+                 also matches 0x180, so the lane walks 0x113 as 0x180 and stores
+                 it at index 0x80.
+R2-2    serious  Lane 0 waits on N in entry 3, and the waiting slots are read at
+                 the header. The network holds the first record for six cycles,
+                 lane 2 misses N in between and merges. The record goes only to
+                 the slots read at the header, and lane 2 is never woken.
+R2-3    serious  With ``evt_valid`` and ``evt_ready`` registered on both sides of
+                 the lane's edge, the lane counts a miss as sent in the cycle in
+                 which the top drops ready, and the top ignores it. The group
+                 stays parked. When ready rises again one event can be taken
+                 twice.
+R2-4    serious  A compressed block starting at 0x0001FE gave records 0x200 to
+                 0x205 the shared tag 0x0001. Two children at x = 0x2000 and
+                 0xC000 cannot share a base with 8-bit offsets, so centers were
+                 truncated.
+R2-5    serious  The tree is rebuilt at each time step with the same node IDs.
+                 Step 1's records stay valid in the node buffers and the cache,
+                 and step 2's groups use them. Only a core reset cleared them.
+R2-6    serious  Both slots of a lane wait, A's record reaches H two cycles
+                 before B's. The plan's rule drops A, which reaches the
+                 interaction list in cycle 19 against the bound of 12.
+======= ======== ===============================================================
+
+Fixes and coverage
+------------------
+
+======= ================================================================== ================================================ ==========
+id      fix                                                                covered by                                       state
+======= ================================================================== ================================================ ==========
+DR-1    A replay takes stage H; the walker's node before C0 is abandoned   bench runs ``replay`` and ``both_slots``;        open
+        and reissued; ready slots alternate; ``fill_slots`` is a mask.     pipeline model
+DR-2    One event register per slot holds a miss while the table is full;  bench run ``full_table``; message model          open
+        fills take two tag-port cycles a record.
+DR-3    No merge once record 0 has left the unpacker; a later miss is      bench run ``merge``; pipeline model              open
+        held until the entry frees and looked up again.
+DR-4    Waiting slots read with record 0, ``OTU_COUNT`` of 8 or 4:         bench figure ``flit_to_il_cycles``               open
+        8 + B cycles.
+DR-5    Magnitude, then shift, then saturation.                            reference model check; bench run ``mirror``      open
+DR-6    Resynchronization marker and echo; flits before the echo dropped;  bench run ``core_reset``                         open
+        force pipelines share the reset; excess credits dropped and
+        counted.
+DR-7    Tag sweep after each core reset with lookups held; clock gates     four-state simulation after reset                open
+        enabled during reset.
+DR-8    Node buffer turned R90 at 53% in a 2:1 lane, else 2:1 at the       lane placement and node-buffer route, recorded   open
+        upright height with the utilization listed.                        in runs/; floorplan check
+DR-9    An 8 to 10 um strip at the east edge with a tap column and the     top placement; sign-off placement and            open
+        port buffers.                                                      electrical
+DR-10   Each lane's crossbar register sits beside that lane.               top placed timing                                open
+R2-1    ``fill_index`` on the fill port; only the missed record names      bench run ``late_sibling``; message model        open
+        slots, later siblings are written at their own index.
+R2-2    Waiting slots read as record 0 leaves the unpacker, in the cycle   bench run ``merge``; pipeline model              open
+        that closes the entry.
+R2-3    ``evt_ready`` removed; one always-accepting event register per     bench run ``full_table``; message model          open
+        slot at the top.
+R2-4    Tag from each record's own ID; a header format bit selects two     bench runs ``tags`` and ``wide``                 open
+        full records a flit.
+R2-5    ``CTRL.invalidate`` clears the lanes' valid bits and sweeps the    bench run ``invalidate``                         open
+        cache tags, with a completion status.
+R2-6    Replays are never abandoned; a second follows B cycles behind the  bench run ``both_slots``; pipeline model         open
+        first.
+======= ================================================================== ================================================ ==========

@@ -1,0 +1,570 @@
+Rockrose-WFE tile: implementation plan
+======================================
+
+The Rockrose-WFE tile walks the Barnes-Hut tree of an N-body tree code for
+groups of 16 nearby particles and sends the resulting interaction lists to
+its force pipelines. It fetches tree nodes from a remote memory through a
+network stop, caches them, and runs four walk lanes in parallel. One tile
+feeds one force-pipeline cluster, and a chip carries 16 tiles.
+
+The tile is built in ASAP7 at 800 MHz. It contains about 119,000 placed
+cells and 17 SRAM macros, as four hardened lanes (``wfe_lane``) under a
+shared top (``wfe_top``). The ports, registers and the outcome of every
+collision are specified in the integration document *Rockrose-WFE tile:
+interface*. This document gives the formats, the pipelines, the clocks,
+resets and floorplan, and the derived sizes and margins.
+
+Levels
+------
+
+============ ============ ===================== ================ ===========================
+level        module       instances             cells (estimate) macros
+============ ============ ===================== ================ ===========================
+lane         ``wfe_lane`` ``u_lane0`` (north)   26,000           1 ``fakeram_256x128``,
+                          to ``u_lane3``                         2 ``fakeram_32x46``
+top          ``wfe_top``  one                   15,000 own       5 ``fakeram_256x128``
+============ ============ ===================== ================ ===========================
+
+The lane is instantiated four times with no parameter override, so the
+unique logic is one lane and the top. The sizing parameter is
+``OTU_COUNT`` in ``lane_pkg``. It is 8 or 4, the two values that divide the
+16 members into whole beats. A node takes ``16 / OTU_COUNT`` beats in the
+opening-test array.
+
+Data flows from west to east. Response flits enter at the top's west edge,
+are unpacked and cached in the top's west strip, cross to a lane through
+the crossbar, and leave as interaction-list entries at the lane's east
+edge, which lies against the top's east edge.
+
+Formats
+-------
+
+All multi-bit fields are unsigned and little-endian within their word
+(bit 0 is the least significant bit of the word) unless marked signed.
+Coordinates are 16-bit unsigned fixed-point values. A position or center is
+48 bits with x in bits 15:0, y in 31:16 and z in 47:32.
+
+Node IDs
+~~~~~~~~
+
+A node ID is 24 bits. The children of a node have consecutive IDs,
+starting at its first-child ID. The node buffer and the cache index a node
+by ``id[7:0]`` and hold ``id[23:8]`` as its tag. ID arithmetic
+(first ID plus position) is modulo 2\ :sup:`24`.
+
+Node record (128 bits)
+~~~~~~~~~~~~~~~~~~~~~~
+
+========= ============== =====================================================
+bits      field          meaning
+========= ============== =====================================================
+47:0      center         node center (x, y, z)
+63:48     mass           passed to the interaction list
+79:64     threshold      opening threshold, in squared level-shifted units
+103:80    first_child    ID of the first child
+106:104   child_count_m1 number of children less one (1 to 8 children)
+110:107   level          right shift applied to the member distances (0 to 15)
+111       leaf           1 for a leaf (its children field is unused)
+127:112   tag            ``id[23:8]`` of this node
+========= ============== =====================================================
+
+Group descriptor
+~~~~~~~~~~~~~~~~
+
+A group has a 16-bit group ID, a 24-bit root node ID, a 16-bit member valid
+mask and 16 member positions of 48 bits. Member ``m`` is at bits
+``48m+47:48m`` of the 768-bit member vector.
+
+Response flits (256 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit 255 of every flit tells a header (1) from a body flit (0). A header
+starts every response and carries its kind in bits 254:253. The flits of
+one response are contiguous on the port. Responses to different requests
+may arrive in any order.
+
+======= ===================== ====================================================
+kind    response              flits
+======= ===================== ====================================================
+0       node response         one header and ``ceil(count/3)`` (compressed) or
+                              ``ceil(count/2)`` (full) body flits
+1       group descriptor      one header and three body flits
+2       resynchronization     one header, no body
+        echo
+3       reserved              a header of this kind is dropped and counted
+======= ===================== ====================================================
+
+Node response header:
+
+========= ============== =====================================================
+bits      field          meaning
+========= ============== =====================================================
+255       header         1
+254:253   kind           0
+252:250   entry          miss-table entry named by the request
+249:226   first_id       ID of the first record (the missed node)
+225:223   count_m1       records in the response less one (1 to 8 records)
+222       format         0: three compressed records a flit, 1: two full
+221:218   level          level of every record (compressed format)
+217:170   base           center base (x, y, z) for the compressed offsets
+169:0     zero
+========= ============== =====================================================
+
+A compressed record is 85 bits. Record ``k`` of a body flit lies at bits
+``85k+84:85k`` (k = 0 to 2), and bit 255 is 0. Record ``j`` of the response
+is record ``j mod 3`` of body flit ``j / 3``. The unused records of the
+last flit are zero and are ignored.
+
+========= ============== =====================================================
+bits      field          meaning
+========= ============== =====================================================
+7:0       offset_x       signed offset from base x
+15:8      offset_y       signed offset from base y
+23:16     offset_z       signed offset from base z
+39:24     mass
+55:40     threshold
+79:56     first_child
+82:80     child_count_m1
+83        leaf
+84        zero
+========= ============== =====================================================
+
+The unpacker forms record ``j`` as: center = base + sign-extended offset
+(modulo 2\ :sup:`16` in each axis), level from the header, tag =
+``(first_id + j)[23:8]``. Every record takes its tag from its own ID, so a
+block of siblings that crosses a multiple of 256 is tagged correctly.
+
+A full record is bits 111:0 of the node record. Record ``k`` of a body flit
+lies at bits ``112k+111:112k`` (k = 0 or 1), and bits 255:224 are zero.
+The unpacker adds the tag ``(first_id + j)[23:8]``; the level is the
+record's own. The network stop sends the full format whenever any
+center of the block lies more than 128 below or 127 above the base in
+some axis, so no center is ever truncated.
+
+Group descriptor header (three members travel in it):
+
+========= ============== =====================================================
+bits      field          meaning
+========= ============== =====================================================
+255       header         1
+254:253   kind           1
+252:251   lane           lane that asked for the group
+250       slot           slot that asked for the group
+249:234   group_id
+233:210   root           root node ID
+209:194   valid_mask     members that take part
+193:144   zero
+143:0     members 0-2    member ``m`` at bits ``48m+47:48m``
+========= ============== =====================================================
+
+The three body flits carry members 3 to 7, 8 to 12 and 13 to 15, member
+``3+5f+k`` of body flit ``f`` at bits ``48k+47:48k``, with bit 255 and all
+unused bits zero.
+
+Resynchronization echo header: bit 255 = 1, kind = 2, all other bits zero.
+
+Requests (64 bits)
+~~~~~~~~~~~~~~~~~~
+
+========= ====================== ============================================
+bits      node fetch (kind 0)    group request (kind 1) / marker (kind 2)
+========= ====================== ============================================
+63:62     kind = 0               kind = 1 or 2
+61:59     entry                  group request: lane in 61:60, slot in 59
+58:35     first_id               zero
+34:32     count_m1               zero
+31:0      zero                   zero
+========= ====================== ============================================
+
+The network stop answers a node fetch with one node response of
+``count_m1 + 1`` records starting at ``first_id``, naming the same entry.
+It answers a group request with one group descriptor naming the same lane
+and slot, whenever it has a group to give. It answers a marker with an
+echo, after the last flit of every response to a request that it received
+before the marker.
+
+Interaction-list entry (128 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========= ============== =====================================================
+bits      field          meaning
+========= ============== =====================================================
+15:0      group_id
+31:16     mask           members that the entry concerns
+55:32     node           node ID (zero for an end entry)
+103:56    center         node center (zero for an end entry)
+119:104   mass           node mass (zero for an end entry)
+121:120   kind           0 node, 1 leaf, 2 end of group, 3 error end
+127:122   zero
+========= ============== =====================================================
+
+Stack entry (46 bits)
+~~~~~~~~~~~~~~~~~~~~~
+
+========= ============== =====================================================
+bits      field          meaning
+========= ============== =====================================================
+15:0      mask           members that opened the parent
+39:16     next_id        next sibling to visit
+42:40     remaining      siblings after ``next_id``
+45:43     zero           spare
+========= ============== =====================================================
+
+The walk
+--------
+
+A lane holds two group slots. A descriptor fills a free slot, whose stack
+then holds the single entry {valid mask, root, 0}. The slot visits the
+node named by its top entry, with that entry's mask as the parent mask P.
+
+Opening test
+~~~~~~~~~~~~
+
+For each member m and each axis, with member coordinate p and node center
+c (16-bit unsigned):
+
+1. d = p - c, as a signed 17-bit difference;
+2. a = \|d\|, a 16-bit magnitude;
+3. s = a >> level, which rounds toward zero;
+4. q = min(s, 1023), saturated to 10 bits.
+
+The sum of the three squares, q\ :sub:`x`\ :sup:`2` + q\ :sub:`y`\ :sup:`2` +
+q\ :sub:`z`\ :sup:`2` (22 bits), is compared with the threshold. The
+member's test says open when the sum is less than the threshold. Taking the
+magnitude before the shift makes every step round toward zero, so the
+distance is never overestimated and a node in doubt opens. A member at
+-17 and one at +17 from the center at level 4 both get q = 1.
+
+Visit
+~~~~~
+
+With the open vector T from the test array:
+
+* open mask O = P and T, accept mask A = P and not T;
+* the top entry advances: if its ``remaining`` is 0 it is popped, else
+  ``next_id`` increments and ``remaining`` decrements;
+* if A is not zero, an entry of kind node with mask A is sent;
+* if O is not zero and the node is a leaf, an entry of kind leaf with mask
+  O is sent after it;
+* if O is not zero and the node is not a leaf, {O, first_child,
+  child_count_m1} is pushed after the advance, so children are visited
+  before the remaining siblings.
+
+The stack holds at most 32 entries. A push that would make it 33 ends the
+group with an error-end entry and raises the lane's overflow pulse. When
+the stack is empty after a visit, the group ends with an end-of-group
+entry (mask = valid mask), the lane sends a done event, and the slot is
+free. The entries of one group therefore leave in depth-first order,
+whatever the misses, replays and the other slot do.
+
+Visit loop
+~~~~~~~~~~
+
+At 8 units the loop is seven cycles and serves one node at a time. Nothing
+is committed before stage M.
+
+===== ===== ======================================================================
+cycle stage work
+===== ===== ======================================================================
+1     A     next-node address from its register to the node buffer's pins
+2     R     record read (macro clock to output 218 ps) into the record register;
+            center register duplicated for each half of the array
+3     H     tag and valid compare; beat 0 deltas, magnitude, shift, saturation
+4     S     beat 0 squares and sum; beat 1 deltas
+5     C0    beat 0 compare; beat 1 squares and sum
+6     C1    beat 1 compare; 16-bit open vector registered
+7     M     mask AND, reductions, entry decision, push or pop, stack pointer and
+            next-node address registered
+===== ===== ======================================================================
+
+With B = 16 / ``OTU_COUNT`` beats the loop is 5 + B cycles: 7 at 8 units
+and 9 at 4. A tag or valid miss at H parks the slot, sends a miss event
+with the node ID and ``remaining`` of the top entry, and lets the other
+slot walk from the next cycle. When both slots are ready they take turns,
+one visit each.
+
+The array is shared by beats, so a node can enter H at most every B
+cycles. A replayed record (a record that wakes a parked slot) enters H
+from the lane's fill register through the bypass and never waits for the
+walker: a walker node that would enter H in a cycle claimed by a replay,
+or that is in H or S when the replay enters, is abandoned and its address
+is issued again after the replay. A walker node in C0 or later completes.
+A second replay follows the first after B cycles, and a replay is never
+abandoned. A record whose ``fill_slots`` names both slots is replayed for
+each, lower slot first.
+
+Every record that reaches the lane, replayed or not, is written to the
+node buffer at its ``fill_index`` and sets that index's valid bit. A write
+takes the node buffer's port from the walker, whose address waits a
+cycle.
+
+Response path
+~~~~~~~~~~~~~
+
+The response path runs from a body flit's transfer at the west edge to the
+first interaction-list entry that one of its records produces. It takes
+8 + B cycles (10 at 8 units, 12 at 4), against the specification's bound of
+12.
+
+===== ================ ================================================================
+cycle place            work
+===== ================ ================================================================
+1     top west edge    flit registered at the pins
+2     top              first record unpacked; waiting slots of its entry read and the
+                       entry closed to merging, in the same cycle
+3     top spine        crossbar register beside the lane
+4     lane west edge   fill register
+5-9   lane             stages H, S, C0, C1 and M
+10    lane east edge   interaction-list output register (queue bypassed when it is
+                       empty and a credit is held)
+===== ================ ================================================================
+
+A second replay into the same lane waits at most B - 1 cycles for H, and
+only the first record's entry counts for the bound.
+
+Fetch protocol
+--------------
+
+Events
+~~~~~~
+
+A lane sends one event at a time: a miss (slot, node, remaining siblings)
+or a done (slot). A slot has at most one event outstanding, because it
+parks on a miss until a replay wakes it, and is free after a done until a
+descriptor fills it. The top therefore keeps one event register per
+lane and slot (eight in all) that always accepts, and the event port has
+no ready. A miss waits in its register until the lookup takes it.
+
+Lookup
+~~~~~~
+
+The lookup arbiter takes the event registers round robin. A lookup reads
+the tag word of set ``node[7:0]`` (four ways of valid and 16-bit tag, and
+3 pseudo-LRU bits).
+
+* Hit: the way's data macro is read and the record is replayed to the lane
+  with ``fill_slots`` naming the slot and ``fill_index = node[7:0]``. The
+  pseudo-LRU bits are updated.
+* Miss, and a miss-table entry for the same node is open to merging: the
+  slot is added to the entry's waiting slots.
+* Miss, and an entry for the same node is closed (its first record has
+  left the unpacker): the event stays in its register and is looked up
+  again after that entry is freed. By then the record is in the cache,
+  unless another fill has evicted it, in which case a new fetch is made.
+* Miss, no entry for the node, and an entry is free: the entry takes the
+  node, the count ``remaining + 1`` and the waiting slot, and a node fetch
+  is requested.
+* Miss and the table is full: the event stays in its register. A busy
+  entry frees on response flits and tag-port cycles alone, so this cannot
+  deadlock.
+
+Fill and replay
+~~~~~~~~~~~~~~~
+
+The header selects the entry. Record 0 of a node response is always the
+missed node. As record 0 leaves the unpacker, the entry's waiting slots
+are read and the entry is closed to merging, in the same cycle, so a merge
+is either in that read or sees the entry closed. Record 0 is sent to every
+lane that has a waiting slot, with ``fill_slots`` naming those slots.
+Records 1 and later go to the same lanes with ``fill_slots`` zero; the
+lanes only write them to the node buffer at their own index.
+
+Every record also fills the cache. A fill reads the tag word and writes
+it with the record's tag, valid bit and updated pseudo-LRU bits (an
+existing copy of the same node is overwritten in place, else the
+pseudo-LRU victim), and writes the data macro, so it takes two tag-port
+cycles a record. Fills have priority over lookups on the tag port, and the
+replay never waits for a fill. The entry is freed when the fill of its
+last record has written the tag word. ``rsp_ready`` is withdrawn while the
+fill queue cannot take the records of one more body flit.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The rules above were checked in two Murphi models before the RTL of the
+miss table, cache, unpacker and crossbar was written. Their results and
+what they leave out are given in the section *Model results*, which is
+completed from the models' runs.
+
+Invalidation
+~~~~~~~~~~~~
+
+Node IDs are reused when the tree is rebuilt at each time step, so cached
+records of the old tree must not be used afterwards. Writing 1 to
+``CTRL.invalidate`` starts an invalidation once the miss table is empty.
+It clears every lane's 256 valid bits, sweeps the 256 tag words of the
+cache (lookups are held meanwhile), and then clears the bit. Software
+stops new group requests (``CTRL.run`` = 0), waits until every slot is
+free, invalidates, and only then releases the next step's descriptors.
+
+Clocks, resets and modes
+------------------------
+
+===== ========== ========== =========
+mode  ``clk``    ``pclk``   ``scan_en``
+===== ========== ========== =========
+func  1.25 ns    10 ns      0
+shift 10 ns      10 ns      1
+===== ========== ========== =========
+
+The core clock ``clk`` runs both levels at 1,250 ps at SS, 0.63 V, 100 C,
+and hold is met at FF. ``pclk`` is 100 MHz and asynchronous to ``clk``.
+
+``rst_n`` and ``presetn`` are asynchronous at the pins. Each passes a
+two-flop synchronizer in its own domain, and every flop has a synchronous
+reset, because no ASAP7 scan flop has an asynchronous one. The top sends
+the synchronized core reset to each lane through a register at the lane's
+edge. Every clock gate in front of registers that hold state is enabled
+during reset, so the synchronous reset reaches them.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While the core domain is in reset, ``rsp_ready``, ``req_valid`` and every
+``il*_valid`` are low, and APB accesses end with ``pslverr``. The miss
+table, event registers, slot states, lanes (valid bits, stacks, queues and
+credit counters), configuration and counters return to their reset
+values. The cache tags are not reset by the flops: after the reset the
+top sweeps the 256 tag words (about 256 cycles, 320 ns) and holds lookups
+until the sweep ends.
+
+The first request after a core reset is a resynchronization marker. Every
+flit that arrives before its echo is accepted and dropped (and counted),
+so no answer to a request made before the reset is used. Group requests
+start after the echo, the sweep, and ``CTRL.run`` = 1. The force pipelines
+share the core reset, and each lane's credit count restarts with nothing
+outstanding. A credit that arrives with nothing outstanding is dropped and
+counted as an error.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+While the APB domain alone is in reset, the core keeps walking with its
+configuration. ``pready`` is low. The crossing between the domains is a
+four-phase request and acknowledge handshake, so a reset of either side
+returns both sides to idle: the core side drops its acknowledge when the
+request falls, and the APB side starts no access until the acknowledge is
+low.
+
+Scan
+~~~~
+
+Scan is full and every chain stays in one clock domain. Scan flops replace
+the flops after the floorplan and are stitched by placement. ASAP7's scan
+flop has only an inverted output, so chains invert. Clock gates are
+``ICGx*`` cells behind a wrapper with the test enable on ``scan_en``. They
+gate the member registers of each slot, the record registers, the queue
+entries and the miss-table entries.
+
+=================== ====== ==============================================
+chain               domain path
+=================== ====== ==============================================
+top 0               pclk   top ``scan_in[0]`` to ``scan_out[0]``
+top 1 to 3          clk    top ``scan_in[3:1]`` to ``scan_out[3:1]``
+lane n, chain k     clk    top ``scan_in[4+2n+k]`` through lane n's
+                           ``scan_in[k]`` and ``scan_out[k]``
+=================== ====== ==============================================
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane is a 2:1 rectangle, wider east-west, at 53% starting
+utilization. At 0.15 to 0.17 um\ :sup:`2` a cell, 26,000 cells and the three
+macros fill 53% of about 10,300 to 11,200 um\ :sup:`2`, about 145 x 73 um.
+The node buffer (16.72 x 84 um upright, pins on one short edge on M4) is
+taller than that, so the first floorplan turns it R90 (84 x 16.72 um) along
+the north-west part of the lane with its pins reached from M5. If its pins
+do not route without violations, the lane keeps 2:1 at the upright node
+buffer's height (about 176 x 88 um) with the node buffer upright at the
+west edge, pins facing east, and its utilization stands in the pending
+list with the measured figure. The stacks sit beside the walker at the
+middle of the test array, which is two rows of four units with their member
+registers. The interaction-list queue and output register line the east
+edge. The lane routes on M1 to M6, with supply straps on M5 and M6 and
+supply pins on M6.
+
+Top
+~~~
+
+The top is about 1.5:1, taller north-south, about 262 x 380 um with upright
+lanes. The four lanes stand in one column against the east edge,
+``u_lane0`` to the north, 6 um apart (at most 12 um), with no cells in the
+channels. An 8 to 10 um strip between the lanes and the east edge holds a
+tap column and the 520 buffers of the interaction-list ports. The west
+strip, about 75 um wide, holds the shared units: the response register at
+the middle of the west edge, the unpacker, miss table and cache control
+east of it, two data macros and the tag macro at the strip's north end and
+two data macros at its south end with their pins facing the cache control.
+The crossbar's registers run north-south between the strip and the lanes,
+each lane's beside it. The request register sits in the south-west corner,
+within 60 um of both request pin sites, and the APB slave under its pins at
+the north edge. The top routes on M1 to M7. M7 is vertical, so no top net
+crosses a lane east-west, and M7 straps across the tile join the lanes' M6
+supply pins.
+
+Timing budgets
+--------------
+
+The functional budgets of the top's ports are the specification's. A
+handshake signal that flows against its port takes its port's budget.
+
+=============================== ======== ========= ==========================
+port                            dir      budget    revision (ECO)
+=============================== ======== ========= ==========================
+``rsp_valid``, ``rsp_data``     in       500 ps    680 ps
+``rsp_ready``                   out      500 ps    500 ps
+``req_valid``, ``req_data``     out      600 ps    600 ps
+``req_ready``                   in       600 ps    600 ps
+``il*_valid``, ``il*_data``     out      500 ps    625 ps
+``il*_credit``                  in       500 ps    500 ps
+APB                             in, out  4 ns      4 ns
+=============================== ======== ========= ==========================
+
+The response inputs go straight into flops at the pins, so the revision's
+680 ps leaves 570 ps less setup, clock skew and uncertainty for a few
+microns of wire. The interaction-list registers are within about 10 um of
+the top's pins, so the revision's 625 ps output delay leaves 625 ps for the
+clock-to-output, lane pin, strip buffer and top pin.
+
+The lane's budgets are derived from the top's and are the project's own.
+
+======================================== ====== ========= =================================
+lane port                                dir    budget    derivation
+======================================== ====== ========= =================================
+``fill_*``, ``cfg_il_depth``, ``rst_n``  in     400 ps    top register beside the lane:
+                                                          clock to output and a short wire
+``evt_*``, ``slot_free``, ``cnt_*``      out    400 ps    top register at the spine
+``il_valid``, ``il_data``                out    685 ps    top's 625 ps (revision) plus
+                                                          60 ps for the strip buffer
+                                                          and wire
+``il_credit``                            in     560 ps    top's 500 ps plus 60 ps
+``scan_in``, ``scan_en``                 in     4 ns      shift clock of 10 ns
+``scan_out``                             out    4 ns      shift clock of 10 ns
+======================================== ====== ========= =================================
+
+Every budget counts from the mean clock arrival at the registers. The
+derates are 5% early and late on cells and nets, and 10% on the SRAM
+macros, which have only a typical timing view. Uncertainty is 38 ps for
+setup and 8 ps for hold. The crossings between ``pclk`` and ``clk`` and
+the asynchronous resets are bounded by ``set_max_delay`` of one core
+period.
+
+Sizes and margins
+-----------------
+
+* Visits: 4 lanes at one node per 7 cycles and 800 MHz give about 457
+  million visits a second.
+* Tag port: a fill takes two tag-port cycles a record, so the cache takes
+  an eight-record response in 16 cycles, and a compressed body flit every
+  6 cycles at most.
+* Cache: 4 ways x 256 sets = 1,024 nodes. The tag word uses 71 of its 128
+  bits (4 x 17 for valid and tag, 3 for pseudo-LRU).
+* Miss table: 8 entries for 8 slots (4 lanes x 2 slots). An entry can
+  outlive its slot's wake-up, so all 8 can be busy while a slot misses.
+* Static IR drop: 3% shared as 1.5% for the lane and 1.5% for the top,
+  because their drops add.
+* Macros for IR analysis: 6 mW per 256x128 macro and 1.5 mW per 32x46
+  macro.
