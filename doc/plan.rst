@@ -137,9 +137,10 @@ block of siblings that crosses a multiple of 256 is tagged correctly.
 A full record is bits 111:0 of the node record. Record ``k`` of a body flit
 lies at bits ``112k+111:112k`` (k = 0 or 1), and bits 255:224 are zero.
 The unpacker adds the tag ``(first_id + j)[23:8]``; the level is the
-record's own. The network stop sends the full format whenever any
-center of the block lies more than 128 below or 127 above the base in
-some axis, so no center is ever truncated.
+record's own. The network stop sends the full format whenever the records' levels
+differ, or any center of the block lies more than 128 below or 127 above
+the base in some axis (differences taken without wrap), so no center or
+level is ever lost.
 
 Group descriptor header (three members travel in it):
 
