@@ -294,6 +294,20 @@ A second replay follows the first after B cycles, and a replay is never
 abandoned. A record whose ``fill_slots`` names both slots is replayed for
 each, lower slot first.
 
+Precisely, a walker node is abandoned when it is in A or R as a replay
+enters H, or entered H less than B cycles before the replay. An abandoned
+node raises no miss and is read again, and keeps its slot's turn. After
+each visit the other slot goes next if it is ready. ``fill_slots`` bits
+of slots that are not parked are ignored, though the record is still
+written. A descriptor header is taken only by a free slot.
+
+The end-of-group or error-end entry is written after the visit's own
+entries, in a cycle in which no node is at M and the queue has room, and
+the done event and ``slot_free`` follow a cycle later. An overflowing
+visit still sends its node entry for the accepting members, then the
+error-end entry with the valid mask. The walker starts a visit only when
+the queue can take the entries of every visit in flight, two each.
+
 Every record that reaches the lane, replayed or not, is written to the
 node buffer at its ``fill_index`` and sets that index's valid bit. A write
 takes the node buffer's port from the walker, whose address waits a
