@@ -334,8 +334,9 @@ cycle place            work
                        empty and a credit is held)
 ===== ================ ================================================================
 
-A second replay into the same lane waits at most B - 1 cycles for H, and
-only the first record's entry counts for the bound.
+A second replay into the same lane waits at most B cycles for H (B when
+one record wakes both slots, B - 1 for a second record in the next cycle),
+and only the first record's entry counts for the bound.
 
 Fetch protocol
 --------------
