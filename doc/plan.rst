@@ -398,9 +398,33 @@ Model checking
 ~~~~~~~~~~~~~~
 
 The rules above were checked in two Murphi models before the RTL of the
-miss table, cache, unpacker and crossbar was written. Their results and
-what they leave out are given in the section *Model results*, which is
-completed from the models' runs.
+miss table, cache, unpacker and crossbar was written, at two lanes with
+three slots, two miss-table entries and one cache set of two ways. Their
+properties, runs, counterexamples and what they leave out are recorded in
+*Protocol model results*. Writing the pipeline model settled these
+points, which the RTL follows:
+
+* A lookup holds the tag port for two cycles, the read and then the
+  compare with a hit's pseudo-LRU write, and no fill starts between them.
+  The tag macro has no write mask, so a pseudo-LRU write of its own could
+  restore an evicted tag over new data.
+* The lookup reads the four data macros with the tag word, and a fill
+  writes its data macro in its tag-write cycle.
+* A compare in the cycle in which record 0 leaves the unpacker sees the
+  entry closed.
+* A miss held on a closed entry, or on a full table, is released when that
+  entry (or any entry) is freed, and is looked up again.
+* A lookup starts only in a tag-port cycle that no fill wants, taking the
+  next event register round robin that holds a miss not held.
+* A lane's crossbar register takes the unpacker's word first. A cache hit
+  for the same lane in that cycle is not completed, and its miss is looked
+  up again. The unpacker never waits.
+* A fill overwrites an existing copy of its node, else an empty way, else
+  the pseudo-LRU victim.
+* ``rsp_ready`` is withdrawn unless the fill queue can take the records of
+  the flit in the response register and of one more flit, which at three
+  records a flit needs a queue of 6 records, and one flit more because
+  ``rsp_ready`` comes from a register.
 
 Invalidation
 ~~~~~~~~~~~~
