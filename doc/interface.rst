@@ -46,9 +46,11 @@ port                dir   width  function
 Response port
 ~~~~~~~~~~~~~
 
-``rsp_ready`` is low while the core is in reset. Otherwise the tile may
-withdraw it while its fill queue or descriptor buffer is full. It never
-depends on a walk ending. The network stop holds ``rsp_valid`` and
+``rsp_ready`` is low while the core is in reset. It comes from a
+register and the pins feed only registers, so after each transfer it is
+low for at least one cycle, and it stays low while the fill queue or the
+descriptor buffer cannot take one more flit. It never depends on a walk
+ending. The network stop holds ``rsp_valid`` and
 ``rsp_data`` until the transfer. A flit may follow the previous one in the
 next cycle or after any number of idle cycles.
 
@@ -56,7 +58,11 @@ After a core reset the tile accepts and drops every flit until the
 resynchronization echo, which it also consumes. After the echo it
 expects a header. A header of kind 3, a node response whose entry is not
 waiting, and a descriptor for a slot that did not ask for one are dropped
-with their body flits and set the matching ``ERROR`` bit.
+with their body flits (up to the next header) and set the matching
+``ERROR`` bit. An entry is waiting from the transfer of its fetch until
+its header arrives, so a second header for one entry is an error. A
+further echo, or a body flit where a header is expected, is dropped
+without an error bit.
 
 Request port
 ~~~~~~~~~~~~
@@ -97,7 +103,10 @@ register lives in the core domain.
 * While the core domain is in reset, as seen in the APB domain, an access
   ends with ``pready`` and ``pslverr`` high and ``prdata`` zero, and a
   write has no effect. An access that is in progress when the core reset
-  is seen ends in the same way.
+  is seen ends in the same way. The APB domain sees the core out of reset
+  only once its request to the core is low, so an access cut by a core
+  reset, however short, always ends with ``pslverr`` and is never carried
+  out later.
 * While the APB domain is in reset ``pready`` is low. An access that is in
   its access phase when the reset ends is carried out normally.
 * Reads of unmapped addresses return zero and writes to them or to
@@ -140,7 +149,12 @@ offset  name             access reset      fields
 ======= ================ ====== ========== =============================================
 
 Counters are 32 bits and wrap. ``VISITS`` counts visits that reach stage
-M, replays included. ``IL_DEPTH`` of 0 stops the lane's output. Changing
+M, replays included. ``CACHE_MISSES`` counts every lookup that misses,
+repeats of held misses included. ``RESPONSES`` and ``DESCRIPTORS`` count
+every header of kind 0 and 1 after the echo, also those that set an
+``ERROR`` bit. ``FETCHES`` and ``GROUP_REQS`` count at the transfer. The
+lane counters pass a register beside their lane, so they lag the lane's
+ports by a cycle. ``IL_DEPTH`` of 0 stops the lane's output. Changing
 it while entries are outstanding takes effect at once against the
 current count.
 

@@ -354,6 +354,12 @@ no ready. A miss waits in its register until the lookup takes it.
 Lookup
 ~~~~~~
 
+The tag word of a set holds way w at bits ``17w+16:17w`` (valid at
+``17w+16``, tag below it) and the pseudo-LRU tree at bits 70:68: bit 68
+chooses between ways 0-1 and 2-3, bit 69 between 0 and 1, bit 70 between
+2 and 3. A way that is used gets its bits set to point away from it. The
+rest of the word is zero.
+
 The lookup arbiter takes the event registers round robin. A lookup reads
 the tag word of set ``node[7:0]`` (four ways of valid and 16-bit tag, and
 3 pseudo-LRU bits).
@@ -428,6 +434,10 @@ points, which the RTL follows:
 
 Invalidation
 ~~~~~~~~~~~~
+
+The invalidation starts once the miss table and the fill queue are empty
+and the tag port is idle. One invalidate word goes to every lane, the tag
+words are swept, and ``CTRL.invalidate`` clears when both are done.
 
 Node IDs are reused when the tree is rebuilt at each time step, so cached
 records of the old tree must not be used afterwards. Writing 1 to
