@@ -1,0 +1,31 @@
+set_clock_uncertainty -setup 38 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM views are typical only, so they get twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# APB crossing
+# pclk and clk are asynchronous; the four-phase handshake passes through two-flop synchronizers on each side,
+# so only the wire and logic delay into the first stage is bounded, by one core period
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# hold across an asynchronous crossing has no meaning
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# asynchronous resets
+# rst_n and presetn are asserted at any time and each enters a two-flop synchronizer in its own domain,
+# so the delay to the first stage is bounded by one core period and hold is not checked
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

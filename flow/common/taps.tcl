@@ -1,0 +1,6 @@
+source flow/common/setup.tcl
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $row_halo_y
+
+save_stage

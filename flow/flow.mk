@@ -1,0 +1,151 @@
+ifndef SYNTH
+include tools/tools.mk
+endif
+
+BUILD ?= build
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+export PLATFORM_DIR THREADS
+
+# kit views: LVT is the main flavour, SLVT serves repair; the SRAM views are typical only
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+kit_libs = $(filter-out %_FAKE.lib,$(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(1)_$(2)_nldm_*.lib*)))
+LVT_SLOW_LIBS := $(call kit_libs,LVT,SS)
+SLVT_SLOW_LIBS := $(call kit_libs,SLVT,SS)
+LVT_FAST_LIBS := $(call kit_libs,LVT,FF)
+SLVT_FAST_LIBS := $(call kit_libs,SLVT,FF)
+SRAM_LIBS := $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram_32x46.lib
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+
+# flops map to DFFHQN, which has a scan twin; scan flops come in after the floorplan
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF*
+export PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*
+
+# levels
+LANE := wfe_lane
+TOP := wfe_top
+LANE_RTL := $(wildcard rtl/lane/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/lane/*.sv)) $(wildcard rtl/common/*.sv)
+TOP_RTL := $(wildcard rtl/top/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/top/*.sv)) $(LANE_RTL)
+LANE_VIEWS := $(BUILD)/$(LANE)/views
+LANE_LEF := $(LANE_VIEWS)/$(LANE).lef
+LANE_SLOW_LIB := $(LANE_VIEWS)/$(LANE)_slow.lib
+
+SDC_$(LANE) := constraints/wfe_lane.sdc
+SDC_$(TOP) := constraints/wfe_top.sdc
+SDC_FILES_$(LANE) := constraints/wfe_lane.sdc constraints/wfe_lane_common.sdc
+SDC_FILES_$(TOP) := constraints/wfe_top.sdc constraints/wfe_top_common.sdc
+RTL_$(LANE) := $(LANE_RTL)
+RTL_$(TOP) := $(TOP_RTL)
+BLACKBOXES_$(LANE) :=
+BLACKBOXES_$(TOP) := $(LANE)
+SYNTH_LIBS_$(LANE) := $(LVT_SLOW_LIBS) $(SRAM_LIBS)
+SYNTH_LIBS_$(TOP) := $(LVT_SLOW_LIBS) $(SRAM_LIBS) $(LANE_SLOW_LIB)
+PNR_LIBS_$(LANE) := $(LVT_SLOW_LIBS) $(SLVT_SLOW_LIBS) $(SRAM_LIBS)
+PNR_LIBS_$(TOP) := $(LVT_SLOW_LIBS) $(SLVT_SLOW_LIBS) $(SRAM_LIBS) $(LANE_SLOW_LIB)
+PNR_FAST_LIBS_$(LANE) := $(LVT_FAST_LIBS) $(SLVT_FAST_LIBS) $(SRAM_LIBS)
+PNR_LEFS_$(LANE) := $(CELL_LEFS) $(SRAM_LEFS)
+PNR_LEFS_$(TOP) := $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)
+FOLDER_$(LANE) := lane
+FOLDER_$(TOP) := top
+VIEWS_$(LANE) :=
+VIEWS_$(TOP) := $(LANE_LEF) $(LANE_SLOW_LIB)
+
+# a stage is redone when the content of its inputs changes; its key file changes only then
+define content_key
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+define synthesis_rule
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/keys/1_synth
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	SYNTH_TOP=$(1) SYNTH_NETLIST=$$@ SYNTH_SOURCES="$(RTL_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+	SYNTH_LIBS="$(SYNTH_LIBS_$(1))" SYNTH_LEFS="$(TECH_LEF) $(PNR_LEFS_$(1))" SYNTH_SDC=$(SDC_$(1)) \
+	SYNTH_STAGES=$(BUILD)/$(1)/synth_stages SYNTH_REPORTS=$(BUILD)/$(1)/reports \
+	$$(call synthesis,$(BUILD)/$(1)/logs/1_synth.log)
+	@grep -h "FLOW-040" $(BUILD)/$(1)/logs/1_synth.log || true
+$(BUILD)/$(1)/keys/1_synth: $(RTL_$(1)) $(SDC_FILES_$(1)) $(VIEWS_$(1)) tools/synth.tcl FORCE
+	$$(content_key)
+endef
+
+# one layout stage: level, stage, input, script
+define layout_rule
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/keys/$(2)
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	LEVEL=$(1) STAGE=$(2) STAGE_INPUT=$(3) LEVEL_DIR=flow/$(FOLDER_$(1)) SDC=$(SDC_$(1)) \
+	PNR_LIBS="$(PNR_LIBS_$(1))" PNR_LEFS="$(PNR_LEFS_$(1))" $(if $(filter 4_%,$(2)),PNR_FAST_LIBS="$(PNR_FAST_LIBS_$(1))") \
+	$$(call layout,$(4),$(BUILD)/$(1)/logs/$(2).log)
+$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb ;
+$(BUILD)/$(1)/keys/$(2): $(patsubst %.odb,%.def,$(3)) $(4) flow/common/setup.tcl flow/$(FOLDER_$(1))/settings.tcl $(SDC_FILES_$(1)) $(VIEWS_$(1)) FORCE
+	$$(content_key)
+endef
+
+# stage, script; each stage reads the one before
+STAGES := \
+    2_1_floorplan:LEVEL/floorplan.tcl \
+    2_2_scan:common/scan_swap.tcl \
+    2_3_macros:LEVEL/macros.tcl \
+    2_4_pins:LEVEL/pins.tcl \
+    2_5_taps:common/taps.tcl \
+    2_6_grid:LEVEL/grid.tcl \
+    3_1_global:common/global_place.tcl \
+    3_2_stitch:common/scan_stitch.tcl \
+    3_3_repair:common/repair.tcl \
+    3_4_detail:common/detail_place.tcl \
+    4_1_clock:common/clock_tree.tcl
+stage_name = $(word 1,$(subst :, ,$(1)))
+stage_script = flow/$(subst LEVEL,$(FOLDER_$(2)),$(word 2,$(subst :, ,$(1))))
+
+define level_rules
+$(eval $(call synthesis_rule,$(1)))
+$(eval previous := $(BUILD)/$(1)/1_synth.v)
+$(foreach entry,$(STAGES),\
+    $(eval $(call layout_rule,$(1),$(call stage_name,$(entry)),$(previous),$(call stage_script,$(entry),$(1))))\
+    $(eval previous := $(BUILD)/$(1)/$(call stage_name,$(entry)).odb))
+endef
+$(eval $(call level_rules,$(LANE)))
+$(eval $(call level_rules,$(TOP)))
+$(foreach level,$(LANE) $(TOP),$(foreach stage,3_4_detail 4_1_clock,$(eval $(BUILD)/$(level)/keys/$(stage): flow/common/reports.tcl)))
+
+# the lane's views for the top, from its placed database for now
+$(LANE_LEF) $(LANE_SLOW_LIB) &: $(BUILD)/$(LANE)/keys/views
+	@mkdir -p $(LANE_VIEWS)
+	LEVEL=$(LANE) STAGE=views STAGE_INPUT=$(BUILD)/$(LANE)/3_4_detail.odb LEVEL_DIR=flow/lane SDC=$(SDC_$(LANE)) \
+	PNR_LIBS="$(PNR_LIBS_$(LANE))" PNR_LEFS="$(PNR_LEFS_$(LANE))" TIMING_VIEW=1 VIEW_FOLDER=$(LANE_VIEWS) \
+	$(call layout,flow/lane/views.tcl,$(BUILD)/$(LANE)/logs/views.log)
+$(BUILD)/$(LANE)/keys/views: $(BUILD)/$(LANE)/3_4_detail.def flow/lane/views.tcl flow/common/setup.tcl $(SDC_FILES_$(LANE)) FORCE
+	$(content_key)
+
+# pictures of a stage, drawn by OpenROAD from the DEF
+$(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(wildcard $(LANE_LEF))" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl > $@.log 2>&1
+
+.PHONY: lane-synth lane-floorplan lane-place lane-clock lane-views lane-pictures top-synth top-floorplan top-place top-pictures
+lane-synth: $(BUILD)/$(LANE)/1_synth.v
+lane-floorplan: $(BUILD)/$(LANE)/2_6_grid.odb
+lane-place: $(BUILD)/$(LANE)/3_4_detail.odb
+lane-clock: $(BUILD)/$(LANE)/4_1_clock.odb
+lane-views: $(LANE_LEF) $(LANE_SLOW_LIB)
+lane-pictures: $(BUILD)/$(LANE)/2_6_grid.png $(BUILD)/$(LANE)/3_4_detail.png
+top-synth: $(BUILD)/$(TOP)/1_synth.v
+top-floorplan: $(BUILD)/$(TOP)/2_6_grid.odb
+top-place: $(BUILD)/$(TOP)/3_4_detail.odb
+top-pictures: $(BUILD)/$(TOP)/2_6_grid.png $(BUILD)/$(TOP)/3_4_detail.png
+
+# equivalence of the synthesized lane with its RTL, in the real folder behind the build link
+LANE_EQUIV := $(realpath $(BUILD))/$(LANE)/equivalence
+.PHONY: lane-equivalence
+lane-equivalence: $(BUILD)/$(LANE)/1_synth.v
+	$(call equivalence,$(LANE_EQUIV),$(LANE),$(realpath $<),$(realpath $(BUILD)/$(LANE)/synth_stages),$(LANE_RTL),$(LVT_SLOW_LIBS) $(SRAM_LIBS))
+
+# and of the placed lane, with its chains idle and the scan outputs left out
+.PHONY: lane-place-equivalence
+lane-place-equivalence: $(BUILD)/$(LANE)/3_4_detail.odb
+	$(call equivalence,$(LANE_EQUIV)_placed,$(LANE),$(realpath $(BUILD)/$(LANE)/3_4_detail_equivalence.v),$(realpath $(BUILD)/$(LANE)/synth_stages),$(LANE_RTL),$(LVT_SLOW_LIBS) $(SLVT_SLOW_LIBS) $(SRAM_LIBS),scan_en: 0,scan_out)

@@ -1,0 +1,45 @@
+# outline: 2:1 at the node buffer's height, which sets the utilization
+set aspect 2.0
+set core_margin 1.08
+set macro_halo 2.0
+set row_halo_y 2.0
+
+# the node buffer stands upright at the west edge with its pins facing east; turned R90 along the north edge,
+# its pins could only be reached from M5 through vias that short to its own M4 obstruction
+set node_buffer_orientation MY
+
+# rows, taps and layers
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set bottom_layer M2
+set top_layer M6
+set clock_bottom_layer M4
+
+# signal pins on M6, which passes over the node buffer along the west edge
+set pin_layer M6
+
+# placement
+set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_L
+
+# scan chains per clock domain, in the order of the scan ports; they start and end at the west edge
+set chains {clk 2}
+set chain_direction {x low}
+set chain_column_width 3.0
+set asynchronous_ports {}
+
+# scan enable tree
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 24
+set scan_enable_column 10.0
+
+# interaction-list registers: a band along the east edge, a little longer than the pins' span
+set edge_register_depth 8.0
+set edge_register_margin 4.0
+
+# clock tree, in the main flavour
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+set hold_margin 10

@@ -1,0 +1,43 @@
+# outline: the lanes stand in one column against the east edge, the shared units in the west strip
+# west strip: three upright cache macros (3 x 16.72 um), one pin channel (18 um) and a spine of 20 um beside the lanes
+set west_strip 90.0
+set east_strip 9.0
+set lane_channel 6.0
+set column_ends 6.0
+set core_margin 1.08
+set macro_halo 2.0
+# rows stop 3 um from a macro above or below, so the 6 um channels between lanes keep none
+set row_halo_y 3.0
+
+# the cache macros stand upright like the lane's node buffer; pins need a channel that rows with taps fit in
+set macro_channel 18.0
+set apb_band 20.0
+set request_band 24.0
+set tag_macro_pattern *tag*
+
+# rows, taps and layers
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set bottom_layer M2
+set top_layer M7
+set clock_bottom_layer M4
+
+# placement
+set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_L
+
+# scan chains per clock domain, in the order of the scan ports; they start and end at the north edge
+set chains {pclk 1 clk 3}
+set chain_direction {y high}
+set chain_column_width 3.0
+set asynchronous_ports {rst_n presetn}
+
+# scan enable tree
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 24
+set scan_enable_column 10.0
+
+# registers at the ports
+set edge_register_depth 12.0
+set edge_register_margin 4.0
