@@ -21,8 +21,8 @@ module top_req (
   input  wire [2:0]  desc_slot,
   output wire [7:0]  slot_asked,
 
-  output wire        fetch_pulse,
-  output wire        group_pulse
+  output reg         fetch_pulse,
+  output reg         group_pulse
 );
 
   localparam KIND_FETCH = 2'd0;
@@ -89,8 +89,16 @@ module top_req (
     end
   end
 
-  assign fetch_pulse = req_valid & req_ready & (req_data[63:62] == KIND_FETCH);
-  assign group_pulse = req_valid & req_ready & (req_data[63:62] == KIND_GROUP);
+  // transfers counted a cycle later, so that req_ready's budget ends at this register
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      fetch_pulse <= 1'b0;
+      group_pulse <= 1'b0;
+    end else begin
+      fetch_pulse <= req_valid & req_ready & (req_data[63:62] == KIND_FETCH);
+      group_pulse <= req_valid & req_ready & (req_data[63:62] == KIND_GROUP);
+    end
+  end
 
   // slot states: idle, asked, filled by a descriptor
   integer index;
