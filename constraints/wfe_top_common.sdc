@@ -29,3 +29,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # so the delay to the first stage is bounded by one core period and hold is not checked
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# spare entry bits
+# the lane ties bits 127:122 of every entry low and its timing view has no arc for them, so they are held at 0 here
+foreach lane {0 1 2 3} {
+    foreach bit {122 123 124 125 126 127} {
+        set_case_analysis 0 [get_pins "u_lane$lane/il_data\[$bit\]"]
+    }
+}
