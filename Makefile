@@ -4,6 +4,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include model/protocol/model.mk
+include checks/checks.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -33,4 +34,4 @@ early-lane: $(BUILD)/$(LANE)/3_4_detail.def
 early-top: $(BUILD)/$(TOP)/1_synth.v
 	$(SIGNOFF) run signoff/wfe_top.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-top-early
 
-ci: reference-check cases-check bench-lane bench-top lane-place early-lane early-top
+ci: reference-check cases-check bench-lane bench-top lane-place top-place early-lane early-top checks

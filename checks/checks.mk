@@ -1,0 +1,158 @@
+ifndef SYNTH
+include tools/tools.mk
+endif
+ifndef LANE
+include flow/flow.mk
+endif
+
+# the checks read what the flow has built and build nothing themselves
+CHECK_THREADS ?= 4
+CHECK_BUILD = $(BUILD)/checks
+CHECK_LANE_DB ?= $(BUILD)/$(LANE)/3_4_detail.odb
+CHECK_TOP_DB ?= $(BUILD)/$(TOP)/3_4_detail.odb
+CHECK_LANE_FLOORPLAN ?= $(dir $(CHECK_LANE_DB))2_1_floorplan.def
+CHECK_REVISION ?= base
+SCAN_LANE_NETLIST ?= $(BUILD)/$(LANE)/3_4_detail.v
+SCAN_TOP_NETLIST ?= $(BUILD)/$(TOP)/3_4_detail.v
+XPROP_LANE_RTL ?= $(LANE_RTL)
+XPROP_TOP_RTL ?= $(TOP_RTL)
+KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+TB_MACRO_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram_32x46.v
+
+# $(call layout_check,SCRIPT,LOG,ENVIRONMENT): the shell's status is the check's
+layout_check = ( $(3) $(call layout,$(1),$(2)) ) > /dev/null; status=$$?; \
+	grep -E '^(PASS|OPEN|FAIL) |: (PASS|OPEN|FAIL)' $(2) || tail -n 20 $(2); test $$status -eq 0
+
+# $(call simulation_check,KEY,FILE_LIST,TOP,LOG,SHOWN): the verdict comes from the testbench's RESULT line
+simulation_check = rm -f $(4); $(call simulate,$(2),$(3),1) > $(4) 2>&1; status=$$?; \
+	$(if $(5),grep -E '$(5)' $(4);) tclsh checks/sim_result.tcl $(1) $(4) $$status
+
+# $(call floorplan_check,LEVEL,DATABASE,LOG)
+floorplan_check = $(call layout_check,checks/floorplan.tcl,$(3),CHECK_LEVEL=$(1) CHECK_INPUT=$(2) \
+	CHECK_FLOORPLAN=$(CHECK_LANE_FLOORPLAN) CHECK_REVISION=$(CHECK_REVISION) CHECK_LEFS="$(PNR_LEFS_$(1))")
+
+# $(call vt_check,LEVEL,DATABASE,LOG,LANE_COUNTS)
+vt_check = $(call layout_check,checks/vt_mix.tcl,$(3),CHECK_LEVEL=$(1) CHECK_INPUT=$(2) CHECK_COUNTS=$(4) \
+	CHECK_LEFS="$(PNR_LEFS_$(1))")
+
+# $(call scan_flops,NETLIST): scan flops in a netlist, as a shell word
+scan_flops = $$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ ' $(1))
+
+# $(call scan_shift_check,LEVEL,NETLISTS,FOLDER,CHAINS,FLOPS)
+scan_shift_check = for netlist in $(2); do test -r $$netlist || \
+	{ echo "FAIL $(1)_scan_shift cannot be judged: no netlist $$netlist"; exit 1; }; done; \
+	mkdir -p $(3) && tclsh checks/scan_shift/cells.tcl $(KIT_CELL_MODELS) $(3)/cells.v || exit 1; \
+	{ echo "+define+SCAN_CHAINS=$(4)"; \
+	  echo "+flops=$(5)"; \
+	  printf '%s\n' $(3)/cells.v $(TB_MACRO_MODELS) $(2) checks/scan_shift/$(1)_dut.sv checks/scan_shift/scan_shift_tb.sv; \
+	} > $(3)/$(1).f || exit 1; \
+	$(call simulation_check,$(1)_scan_shift,$(3)/$(1).f,scan_shift_tb,$(3)/$(1).log,^chain [0-9])
+
+# $(call xprop_check,LEVEL,RTL,FOLDER)
+xprop_check = mkdir -p $(3) && printf '%s\n' checks/xprop/xprop_pkg.sv $(2) tb/models/*.v checks/xprop/xprop_gate_check.sv \
+	    checks/xprop/xprop_$(1)_tb.sv > $(3)/$(1).f || exit 1; \
+	$(call simulation_check,$(1)_xprop,$(3)/$(1).f,xprop_$(1)_tb,$(3)/$(1).log)
+
+.PHONY: checks checks-lane checks-top
+.PHONY: check-floorplan-lane check-floorplan-top check-scan-shift-lane check-scan-shift-top check-xprop-lane check-xprop-top
+.PHONY: check-vt-lane check-vt-top
+checks: checks-lane checks-top
+checks-lane: check-floorplan-lane check-scan-shift-lane check-xprop-lane check-vt-lane
+checks-top: check-floorplan-top check-scan-shift-top check-xprop-top check-vt-top
+
+check-floorplan-lane check-floorplan-top check-vt-lane check-vt-top: private THREADS = $(CHECK_THREADS)
+
+# floorplan and scan targets of a placed database
+check-floorplan-lane:
+	@mkdir -p $(CHECK_BUILD)
+	@$(call floorplan_check,$(LANE),$(CHECK_LANE_DB),$(CHECK_BUILD)/floorplan_lane.log)
+
+check-floorplan-top:
+	@mkdir -p $(CHECK_BUILD)
+	@$(call floorplan_check,$(TOP),$(CHECK_TOP_DB),$(CHECK_BUILD)/floorplan_top.log)
+
+# scan shift through every chain of the stitched netlists, with the kit's cell models; the top's run holds its lanes
+check-scan-shift-lane:
+	@$(call scan_shift_check,lane,$(SCAN_LANE_NETLIST),$(CHECK_BUILD)/scan_shift,2,$(call scan_flops,$(SCAN_LANE_NETLIST)))
+
+check-scan-shift-top:
+	@$(call scan_shift_check,top,$(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST),$(CHECK_BUILD)/scan_shift,12,$$(( \
+	    $(call scan_flops,$(SCAN_TOP_NETLIST)) + $$(grep -cE '^\s*wfe_lane ' $(SCAN_TOP_NETLIST)) * $(call scan_flops,$(SCAN_LANE_NETLIST)) )))
+
+# four states from reset, with the macros and registers unknown
+check-xprop-lane:
+	@$(call xprop_check,lane,$(XPROP_LANE_RTL),$(CHECK_BUILD)/xprop)
+
+check-xprop-top:
+	@$(call xprop_check,top,$(XPROP_TOP_RTL),$(CHECK_BUILD)/xprop)
+
+# SLVT share at each level; the top also gives the tile's, from the lane's counts
+check-vt-lane:
+	@mkdir -p $(CHECK_BUILD)
+	@$(call vt_check,$(LANE),$(CHECK_LANE_DB),$(CHECK_BUILD)/vt_lane.log,$(CHECK_BUILD)/vt_lane.counts)
+
+check-vt-top: check-vt-lane
+	@$(call vt_check,$(TOP),$(CHECK_TOP_DB),$(CHECK_BUILD)/vt_top.log,$(CHECK_BUILD)/vt_lane.counts)
+
+# each check once on a bad input made from the real one; these targets pass when the check fails
+BAD = $(CHECK_BUILD)/bad
+BAD_CASES = tests/cases/checks
+expect_failure = if [ $$? -eq 0 ]; then echo "the check passed a bad input"; exit 1; fi; \
+	echo "the check failed on its bad input"
+
+# $(call changed,ORIGINAL,COPY): a recipe that no longer applies changes nothing
+changed = ! cmp -s $(1) $(2) || { echo "$(2) is the same as $(1)"; exit 1; }
+
+.PHONY: bad-inputs bad-floorplan-lane bad-floorplan-top bad-scan-shift-lane bad-xprop-lane bad-xprop-gate bad-xprop-top
+.PHONY: bad-vt-lane
+bad-inputs: bad-floorplan-lane bad-floorplan-top bad-scan-shift-lane bad-xprop-lane bad-xprop-gate bad-xprop-top bad-vt-lane
+bad-floorplan-lane bad-floorplan-top bad-vt-lane: private THREADS = $(CHECK_THREADS)
+
+bad-floorplan-lane:
+	@mkdir -p $(BAD)
+	@BAD_INPUT=$(CHECK_LANE_DB) BAD_OUTPUT=$(BAD)/wfe_lane_faults.odb \
+	$(call layout,$(BAD_CASES)/floorplan_lane_faults.tcl,$(BAD)/floorplan_lane_faults.log)
+	@grep '^fault' $(BAD)/floorplan_lane_faults.log
+	@$(call floorplan_check,$(LANE),$(BAD)/wfe_lane_faults.odb,$(BAD)/floorplan_lane.log); $(expect_failure)
+
+bad-floorplan-top:
+	@mkdir -p $(BAD)
+	@BAD_INPUT=$(CHECK_TOP_DB) BAD_OUTPUT=$(BAD)/wfe_top_faults.odb \
+	$(call layout,$(BAD_CASES)/floorplan_top_faults.tcl,$(BAD)/floorplan_top_faults.log)
+	@grep '^fault' $(BAD)/floorplan_top_faults.log
+	@$(call floorplan_check,$(TOP),$(BAD)/wfe_top_faults.odb,$(BAD)/floorplan_top.log); $(expect_failure)
+
+bad-scan-shift-lane:
+	@mkdir -p $(BAD)
+	sed -f $(BAD_CASES)/scan_shift_cut_chain.sed $(SCAN_LANE_NETLIST) > $(BAD)/wfe_lane_cut_chain.v
+	@$(call changed,$(SCAN_LANE_NETLIST),$(BAD)/wfe_lane_cut_chain.v)
+	@$(call scan_shift_check,lane,$(BAD)/wfe_lane_cut_chain.v,$(BAD)/scan_shift,2,$(call scan_flops,$(BAD)/wfe_lane_cut_chain.v)); \
+	$(expect_failure)
+
+bad-xprop-lane:
+	@mkdir -p $(BAD)
+	sed -f $(BAD_CASES)/xprop_valid_bits_unreset.sed rtl/lane/lane_nodebuf.sv > $(BAD)/lane_nodebuf.sv
+	@$(call changed,rtl/lane/lane_nodebuf.sv,$(BAD)/lane_nodebuf.sv)
+	@$(call xprop_check,lane,$(patsubst rtl/lane/lane_nodebuf.sv,$(BAD)/lane_nodebuf.sv,$(LANE_RTL)),$(BAD)/xprop); \
+	$(expect_failure)
+
+bad-xprop-gate:
+	@mkdir -p $(BAD)
+	sed -f $(BAD_CASES)/xprop_gate_off_in_reset.sed rtl/lane/lane_il.sv > $(BAD)/lane_il.sv
+	@$(call changed,rtl/lane/lane_il.sv,$(BAD)/lane_il.sv)
+	@$(call xprop_check,lane,$(patsubst rtl/lane/lane_il.sv,$(BAD)/lane_il.sv,$(LANE_RTL)),$(BAD)/xprop); \
+	$(expect_failure)
+
+bad-xprop-top:
+	@mkdir -p $(BAD)
+	sed -f $(BAD_CASES)/xprop_no_tag_sweep.sed rtl/top/top_cache.sv > $(BAD)/top_cache.sv
+	@$(call changed,rtl/top/top_cache.sv,$(BAD)/top_cache.sv)
+	@$(call xprop_check,top,$(patsubst rtl/top/top_cache.sv,$(BAD)/top_cache.sv,$(TOP_RTL)),$(BAD)/xprop); \
+	$(expect_failure)
+
+bad-vt-lane:
+	@mkdir -p $(BAD)
+	@BAD_INPUT=$(CHECK_LANE_DB) BAD_OUTPUT=$(BAD)/wfe_lane_slvt.odb \
+	$(call layout,$(BAD_CASES)/vt_mix_lane_slvt.tcl,$(BAD)/vt_mix_lane_slvt.log)
+	@grep '^fault' $(BAD)/vt_mix_lane_slvt.log
+	@$(call vt_check,$(LANE),$(BAD)/wfe_lane_slvt.odb,$(BAD)/vt_lane.log,$(BAD)/vt_lane.counts); $(expect_failure)
