@@ -68,7 +68,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tags",
+      "+test=wide",
+      "+test=mirror",
+      "+test=overflow",
+      "+test=replay",
+      "+test=contention",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=invalidate",
+      "+test=errors",
+      "+test=stress"
     ]
   },
   "spec": "doc/plan.rst",
