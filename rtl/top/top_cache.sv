@@ -169,10 +169,15 @@ module top_cache (
   end
 
   reg [127:0] tag_next;
+  integer     way_number;
 
+  // constant indices, because the simulator gets a variable part-select wrong once Yosys has rewritten it
   always @(*) begin
     tag_next = {57'd0, lru_next, tag_read_data[67:0]};
-    tag_next[17*way +: 17] = {1'b1, stage_tag};
+    for (way_number = 0; way_number < 4; way_number = way_number + 1) begin
+      if (way == way_number[1:0])
+        tag_next[17*way_number +: 17] = {1'b1, stage_tag};
+    end
   end
 
   wire lookup_stage = stage_valid & !stage_fill;

@@ -88,6 +88,7 @@ module top_miss (
   reg [2:0]  queue_head;
   reg [2:0]  queue_tail;
   reg [3:0]  queue_count;
+  integer    position;
 
   assign fetch_valid = queue_count != 4'd0;
   assign fetch_entry = queue[3*queue_head +: 3];
@@ -101,10 +102,13 @@ module top_miss (
       queue_tail <= 3'd0;
       queue_count <= 4'd0;
     end else begin
-      if (allocate) begin
-        queue[3*queue_tail +: 3] <= free_number;
-        queue_tail <= queue_tail + 3'd1;
+      // constant indices, because the simulator gets a variable part-select wrong once Yosys has rewritten it
+      for (position = 0; position < 8; position = position + 1) begin
+        if (allocate && queue_tail == position[2:0])
+          queue[3*position +: 3] <= free_number;
       end
+      if (allocate)
+        queue_tail <= queue_tail + 3'd1;
       if (fetch_taken)
         queue_head <= queue_head + 3'd1;
       queue_count <= queue_count + {3'd0, allocate} - {3'd0, fetch_taken};
