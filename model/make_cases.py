@@ -729,9 +729,13 @@ def compare(generated, committed):
             old = os.path.join(committed, relative)
             if not os.path.exists(old) or not filecmp.cmp(fresh, old, shallow=False):
                 differences.append(relative)
+    # only the case folders and the index are generated; other inputs share tests/cases
+    owned = {name for name, _ in CASES} | set(os.listdir(generated))
     for folder, _, files in os.walk(committed):
         for name in files:
             relative = os.path.relpath(os.path.join(folder, name), committed)
+            if relative.split(os.sep)[0] not in owned:
+                continue
             if not os.path.exists(os.path.join(generated, relative)):
                 differences.append(relative)
     return sorted(differences)
