@@ -89,6 +89,9 @@ by one. A credit that arrives when the count is zero is dropped, counted in
 ``ERROR.credit`` and the lane's error pulse. ``il<n>_valid`` is low while
 the core is in reset, and the count restarts at zero after it.
 
+``il<n>_data`` is zero from the core reset until the lane's first entry.
+After that it holds the last entry sent until the next one.
+
 The entries of one group leave the lane that walks it in the depth-first
 order of *The walk*, ending with one end-of-group or error-end entry.
 Entries of the two groups on one lane interleave in any order.
@@ -223,6 +226,9 @@ The lane sends at most one event a cycle. A miss event parks its slot
 until a record naming the slot in ``fill_slots`` arrives. A done event
 follows the slot's end-of-group or error-end entry into the queue, and
 ``slot_free`` rises for that slot.
+
+Every event output is zero in reset and in each cycle without an event.
+A done event carries zero in ``evt_node`` and ``evt_count``.
 
 Collisions and order
 --------------------
