@@ -8,9 +8,9 @@ THREADS ?= 8
 # $(call synthesis,LOG)
 synthesis = $(SYNTH) tools/synth.tcl > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
 
-# one layout stage, a script of OpenROAD commands
+# one layout stage, a script of OpenROAD commands; the stages read the router's own options from a hook
 # $(call layout,SCRIPT,LOG)
-layout = $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+layout = LAYOUT_OPTIONS=tools/layout_options.tcl $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 
 # simulation in four states
 # $(call simulate,FILE_LIST,TOP,SEED)
