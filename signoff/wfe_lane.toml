@@ -3,8 +3,8 @@ design = "designs/wfe_lane.json"
 
 [files]
 synth = "build/wfe_lane/1_synth.v"
-def = "build/wfe_lane/final.def"
-gds = "build/wfe_lane/final.gds"
+def = "build/wfe_lane/6_final.def"
+gds = "build/wfe_lane/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -200,7 +200,7 @@ while {[llength $sinks] > $scan_enable_fanout} {
         set group [lrange $ordered $first [expr {$first + $scan_enable_fanout - 1}]]
         set name "scan_en_tree_${level}_[llength $next]"
         set buffer [odb::dbInst_create $block $tree_buffer $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block "${name}_net"]
         set x [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
         set y [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group])}]
         $buffer setLocation $x $y
@@ -219,6 +219,25 @@ while {[llength $sinks] > $scan_enable_fanout} {
     set sinks $next
     incr level
 }
+
+# The port is held by case analysis, so repair leaves its net alone; its own buffer beside the pin drives the top
+# of the tree, which spans the die.
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_root_buffer] scan_en_tree_root]
+set root_net [odb::dbNet_create $block scan_en_tree_root_net]
+set pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}]
+set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
+$root setLocation $x $y
+$root setPlacementStatus PLACED
+[$root findITerm Y] connect $root_net
+foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $root_net
+}
+[$root findITerm A] connect $scan_enable
+puts "scan_en root buffer drives [llength $sinks] pins"
 
 global_connect
 check_supply_pins

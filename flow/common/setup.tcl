@@ -28,11 +28,24 @@ if {[file extension $stage_input] eq ".v"} {
 } else {
     read_db $stage_input
 }
+# behind the tree, port budgets count from its mean arrival
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PNR_DONT_USE)
 
 source $::env(LEVEL_DIR)/settings.tcl
+
+# options that only the router in use takes
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+    source $::env(LAYOUT_OPTIONS)
+}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

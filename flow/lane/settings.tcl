@@ -31,6 +31,7 @@ set asynchronous_ports {}
 
 # scan enable tree
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_root_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_fanout 24
 set scan_enable_column 10.0
 
@@ -38,8 +39,15 @@ set scan_enable_column 10.0
 set edge_register_depth 8.0
 set edge_register_margin 4.0
 
-# clock tree, in the main flavour
+# clock tree, in the main flavour; the SRAMs join the register tree once it is built
+set detached_macros fakeram_*
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_level 2
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 40
 set hold_margin 10
+
+# routing: M2 to M6 for signals, M1 for pin access; fill after routing
+set routing_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

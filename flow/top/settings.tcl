@@ -35,9 +35,23 @@ set asynchronous_ports {rst_n presetn}
 
 # scan enable tree
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_root_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_fanout 24
 set scan_enable_column 10.0
 
 # registers at the ports
 set edge_register_depth 12.0
 set edge_register_margin 4.0
+
+# clock tree, in the main flavour; the cache macros join the register tree once it is built
+set detached_macros fakeram_*
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_level 2
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+set hold_margin 15
+
+# routing: M2 to M7 for signals, M1 for pin access; fill after routing
+set routing_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
