@@ -156,3 +156,66 @@ bad-vt-lane:
 	$(call layout,$(BAD_CASES)/vt_mix_lane_slvt.tcl,$(BAD)/vt_mix_lane_slvt.log)
 	@grep '^fault' $(BAD)/vt_mix_lane_slvt.log
 	@$(call vt_check,$(LANE),$(BAD)/wfe_lane_slvt.odb,$(BAD)/vt_lane.log,$(BAD)/vt_lane.counts); $(expect_failure)
+
+# flat timing of the tile from both levels' final netlists and parasitics, one session a mode and corner, side by side;
+# it reads the final build, so it stays out of the placed-database aggregates that CI runs
+FLAT_BUILD = $(CHECK_BUILD)/flat
+FLAT_TOP_NETLIST ?= $(BUILD)/$(TOP)/6_final.v
+FLAT_TOP_SPEF ?= $(BUILD)/$(TOP)/6_final.spef
+FLAT_LANE_NETLIST ?= $(BUILD)/$(LANE)/6_final.v
+FLAT_LANE_SPEF ?= $(BUILD)/$(LANE)/6_final.spef
+FLAT_SDC_func ?= constraints/wfe_top.sdc
+FLAT_SDC_shift ?= constraints/wfe_top_shift.sdc
+FLAT_LIBS_slow = $(LVT_SLOW_LIBS) $(SLVT_SLOW_LIBS) $(SRAM_LIBS)
+FLAT_LIBS_fast = $(LVT_FAST_LIBS) $(SLVT_FAST_LIBS) $(SRAM_LIBS)
+FLAT_SESSIONS = func:slow func:fast shift:slow shift:fast
+# four sessions of two threads: eight in all
+FLAT_THREADS ?= 2
+FLAT_TIMEOUT_S ?= 900
+FLAT_CROSSING_PATHS ?= 10
+
+# $(call flat_session,MODE,CORNER,FOLDER,LANE_SPEF,SDC): one session in the background, its pid kept
+flat_session = ( CHECK_TOP=$(TOP) CHECK_LANE=$(LANE) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$(FLAT_LIBS_$(2))" \
+	CHECK_TOP_NETLIST=$(FLAT_TOP_NETLIST) CHECK_TOP_SPEF=$(FLAT_TOP_SPEF) CHECK_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	CHECK_LANE_SPEF=$(4) CHECK_SDC=$(5) CHECK_CROSSING_PATHS=$(FLAT_CROSSING_PATHS) CHECK_REPORT=$(3)/$(1)_$(2).rpt \
+	$(call layout,checks/flat_timing.tcl,$(3)/$(1)_$(2).log) ) > /dev/null 2>&1 & pids="$$pids $$!";
+
+# $(call flat_timing_check,FOLDER,LANE_SPEF,SDC_FUNC,SESSIONS): a session fails that ends without its verdict line,
+# on an error, a crash or the time-out, whose signal the timeout command writes into the log
+flat_timing_check = mkdir -p $(1) && rm -f $(1)/*.log $(1)/*.rpt && pids=""; \
+	$(foreach session,$(4),$(call flat_session,$(word 1,$(subst :, ,$(session))),$(word 2,$(subst :, ,$(session))),$(1),$(2),$(if \
+	    $(filter func:%,$(session)),$(3),$(FLAT_SDC_shift)))) \
+	statuses=""; for pid in $$pids; do wait $$pid; statuses="$$statuses $$?"; done; set -- $$statuses; status=0; \
+	for session in $(subst :,_,$(4)); do \
+	    log=$(1)/$$session.log; echo "$$session:"; \
+	    grep -E '^(PASS|OPEN|FAIL) |^run time' $$log; \
+	    if grep -qE '^flat timing, [^:]*: (PASS|OPEN|FAIL)( |$$)' $$log; then grep -E '^flat timing, ' $$log; \
+	    else tail -n 5 $$log; echo "FAIL tile_flat_session_$$session ended without its verdict line (status $$1$$(grep -q '^timeout: sending signal' $$log && \
+	        echo ", time-out after $(FLAT_TIMEOUT_S) s"))"; fi; \
+	    grep -qE '^flat timing, [^:]*: (PASS|OPEN)( |$$)' $$log && test $$1 -eq 0 || status=1; shift; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "flat timing of $(subst :,_,$(4)): PASS"; else echo "flat timing of $(subst :,_,$(4)): FAIL"; fi; \
+	test $$status -eq 0
+
+.PHONY: checks-final check-flat-timing bad-inputs-final bad-flat-timing-spef bad-flat-timing-latency
+checks-final: check-flat-timing
+bad-inputs-final: bad-flat-timing-spef bad-flat-timing-latency
+check-flat-timing bad-flat-timing-spef bad-flat-timing-latency: private THREADS = $(FLAT_THREADS)
+check-flat-timing bad-flat-timing-spef bad-flat-timing-latency: private PNR := timeout --verbose -k 30 $(FLAT_TIMEOUT_S) $(PNR)
+
+check-flat-timing:
+	@$(call flat_timing_check,$(FLAT_BUILD),$(FLAT_LANE_SPEF),$(FLAT_SDC_func),$(FLAT_SESSIONS))
+
+bad-flat-timing-spef:
+	@mkdir -p $(BAD)/flat
+	awk -f $(BAD_CASES)/flat_timing_drop_macro_nets.awk $(FLAT_LANE_SPEF) > $(BAD)/flat/wfe_lane_dropped.spef
+	@$(call changed,$(FLAT_LANE_SPEF),$(BAD)/flat/wfe_lane_dropped.spef)
+	@$(call flat_timing_check,$(BAD)/flat/spef,$(BAD)/flat/wfe_lane_dropped.spef,$(FLAT_SDC_func),func:slow); $(expect_failure)
+
+# a copy of the functional constraints beside the file that they source
+bad-flat-timing-latency:
+	@mkdir -p $(BAD)/flat
+	@cp $(dir $(FLAT_SDC_func))wfe_top_common.sdc $(BAD)/flat/
+	sed -f $(BAD_CASES)/flat_timing_lane_latency.sed $(FLAT_SDC_func) > $(BAD)/flat/$(notdir $(FLAT_SDC_func))
+	@$(call changed,$(FLAT_SDC_func),$(BAD)/flat/$(notdir $(FLAT_SDC_func)))
+	@$(call flat_timing_check,$(BAD)/flat/latency,$(FLAT_LANE_SPEF),$(BAD)/flat/$(notdir $(FLAT_SDC_func)),func:slow); $(expect_failure)
