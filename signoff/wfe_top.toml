@@ -64,3 +64,36 @@ input_ns = [0.0, 4.0]
 name = ["rsp_ready", "req_valid", "req_data", "il*_valid", "il*_data", "prdata", "pready", "pslverr"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+# crossings of the APB port and the resets (plan, Clocks, resets and modes)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "the core reset is asserted at once and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1"]
+reason = "the APB reset is asserted at once and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge", "u_apb.core_up"]
+reason = "the four-phase handshake of an APB access, each level through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.access_write", "u_apb.access_address", "u_apb.access_write_data"]
+reason = "held from before the request rises until the acknowledge is seen, and read only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.read_data"]
+reason = "loaded with the access and held until the request falls; prdata takes it only when the synchronized acknowledge is high"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the byte address's bits 1:0 are ignored, and no writable register field lies above bit 10 (interface, Tile registers)"
