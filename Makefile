@@ -10,7 +10,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all ci cases cases-check reference-check bench-lane bench-top early-lane early-top
+.PHONY: all ci signoff cases cases-check reference-check bench-lane bench-top early-lane early-top
 
 all: lane-place top-place
 
@@ -31,7 +31,16 @@ bench-top:
 # constraints and taps before routing
 early-lane: $(BUILD)/$(LANE)/3_4_detail.def
 	$(SIGNOFF) run signoff/wfe_lane.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-lane-early
-early-top: $(BUILD)/$(TOP)/1_synth.v
+early-top: $(BUILD)/$(TOP)/3_4_detail.def
 	$(SIGNOFF) run signoff/wfe_top.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-top-early
 
-ci: reference-check cases-check bench-lane bench-top lane-place top-place early-lane early-top checks
+ci: reference-check cases-check bench-lane bench-top lane-place lane-place-equivalence top-place early-lane early-top checks
+
+# every level from the RTL to GDS, the whole sign-off at each level, then the own checks; a failing level stops nothing
+SIGNOFF_OUT = $(BUILD)/signoff
+signoff: lane-gds lane-views top-gds run-pictures
+	status=0; \
+	$(SIGNOFF) run signoff/wfe_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe_lane || status=1; \
+	$(SIGNOFF) run signoff/wfe_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe_top || status=1; \
+	$(MAKE) checks checks-final || status=1; \
+	test $$status -eq 0

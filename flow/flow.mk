@@ -165,6 +165,15 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(wildcard $(LANE_LEF))" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl > $@.log 2>&1
 
+# small pictures of the final layouts for runs/, committed with the figures they show
+RUN_PICTURES := runs/wfe_lane_layout.png runs/wfe_top_layout.png
+runs/%_layout.png: $(BUILD)/%/6_final.def flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=480 PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(wildcard $(LANE_LEF))" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$*/run_picture.log 2>&1
+
+.PHONY: run-pictures
+run-pictures: $(RUN_PICTURES)
+
 .PHONY: lane-synth lane-floorplan lane-place lane-clock lane-route lane-gds lane-views lane-pictures
 .PHONY: top-synth top-floorplan top-place top-clock top-route top-gds top-pictures
 lane-synth: $(BUILD)/$(LANE)/1_synth.v
