@@ -524,6 +524,140 @@ def case_park():
     return tree.nodes, groups, notes
 
 
+def case_edges():
+    rng = random.Random(0x5EED0008)
+    tree = Tree()
+    groups = []
+    always_open = dict(center=(0x8000, 0x8000, 0x8000), level=15, threshold=65535)
+
+    def subtree(index, children, mass=1000):
+        base = 0x060000 + 0x20 * index
+        root = tree.add(base, mass=mass, **tree.block(base + 1, children), **always_open)
+        return base, root
+
+    def place(center, deltas):
+        return tuple(c + d for c, d in zip(center, deltas))
+
+    # far distances: a shifted magnitude whose only bit above bit 9 is bit b (10 to 15) saturates
+    # to 1023, and keeps a small value if that bit were lost. Every opening-test unit (members m
+    # and m + 8) meets every axis, bit and level (0 to 2), on a random side
+    combos = [(axis, bit, level) for level in range(3) for bit in range(10, 16 - level) for axis in range(3)]
+    unit_pairs = []
+    for unit in range(8):
+        pairs = []
+        for level in range(3):
+            items = [combo for combo in combos if combo[2] == level]
+            rng.shuffle(items)
+            if len(items) % 2:
+                items.append(items[0])
+            pairs += [items[k:k + 2] for k in range(0, len(items), 2)]
+        shift = 3 * unit % len(pairs)
+        unit_pairs.append(pairs[shift:] + pairs[:shift])
+    far_groups = len(unit_pairs[0])
+    for g in range(far_groups):
+        leaves = []
+        members = [None] * 16
+        for unit in range(8):
+            pair = unit_pairs[unit][g]
+            level = pair[0][2]
+            sign = rng.choice((1, -1))
+            deltas = []
+            for axis, bit, _ in pair:
+                small = rng.randint(1, 20)
+                magnitude = ((1 << bit) + small) << level | rng.randint(0, (1 << level) - 1)
+                delta = [rng.randint(0, 3 << level) * rng.choice((1, -1)) for _ in range(3)]
+                delta[axis] = sign * magnitude
+                deltas.append(delta)
+            center = []
+            for axis in range(3):
+                low = max([0] + [-delta[axis] for delta in deltas])
+                high = 0xFFFF - max([0] + [delta[axis] for delta in deltas])
+                center.append(rng.randint(low, high))
+            center = tuple(center)
+            members[unit] = place(center, deltas[0])
+            members[unit + 8] = place(center, deltas[1])
+            leaves.append(dict(center=center, mass=rng.randint(1, 999), leaf=True, level=level, threshold=65535))
+        _, root = subtree(len(groups), leaves)
+        groups.append(make_group(0x0700 + len(groups), root, members))
+
+    # near the threshold: every member's sum equals T, with squares of up to 255; leaf A (threshold
+    # T) accepts every member and leaf B (T + 1) opens every member, so a sum off by one either way
+    # changes an entry. Members take the decompositions that add the most pairs of set bits (bits 0
+    # to 7) not yet seen on their unit (m mod 8) and axis, until every unit has every pair on every axis
+    def bit_pairs(q):
+        return [(low, high) for low in range(8) for high in range(low + 1, 8) if q >> low & 1 and q >> high & 1]
+
+    wanted = {(unit, axis, low, high) for unit in range(8) for axis in range(3)
+              for low in range(8) for high in range(low + 1, 8)}
+    covered = set()
+    square_groups = 0
+    while square_groups < 12 or wanted - covered:
+        level = rng.randint(0, 3)
+        total = rng.randint(16384, 65534) if square_groups % 3 else rng.randint(4096, 16383)
+        solutions = []
+        for qx in range(min(255, math.isqrt(total)) + 1):
+            for qy in range(min(255, math.isqrt(total - qx * qx)) + 1):
+                rest = total - qx * qx - qy * qy
+                qz = math.isqrt(rest)
+                if qz * qz == rest and qz <= 255:
+                    solutions.append((qx, qy, qz))
+        if len(solutions) < 16:
+            continue
+        rng.shuffle(solutions)
+        reach = (256 << level) + (1 << level)
+        center = tuple(rng.randint(reach, 0xFFFF - reach) for _ in range(3))
+        members = []
+        for m in range(16):
+            def gain(qs):
+                return len({(m % 8, axis, low, high) for axis, q in enumerate(qs) for low, high in bit_pairs(q)}
+                           - covered)
+            qs = max(solutions, key=gain)
+            solutions.remove(qs)
+            deltas = [rng.choice((1, -1)) * (q << level | rng.randint(0, (1 << level) - 1)) for q in qs]
+            members.append(place(center, deltas))
+            covered |= {(m % 8, axis, low, high) for axis, q in enumerate(qs) for low, high in bit_pairs(q)}
+        leaves = [dict(center=center, mass=rng.randint(1, 999), leaf=True, level=level, threshold=total),
+                  dict(center=center, mass=rng.randint(1, 999), leaf=True, level=level, threshold=total + 1)]
+        if square_groups % 2:
+            leaves.reverse()
+        _, root = subtree(len(groups), leaves)
+        groups.append(make_group(0x0700 + len(groups), root, members))
+        square_groups += 1
+
+    # each member opens alone: members far apart, each node centered on one member with a
+    # threshold that only a member within a few units passes, as a leaf and as an inner node
+    # whose one child opens for the member alone
+    for variant in range(4):
+        members = [(0x0800 + 0x0E00 * m + rng.randint(0, 0x100), rng.randint(0x1000, 0xF000),
+                    rng.randint(0x1000, 0xF000)) for m in range(16)]
+        half = variant % 2
+        base = 0x060000 + 0x20 * len(groups)
+        children = []
+        for k in range(8):
+            m = 8 * half + k
+            offset = tuple(rng.randint(-2, 2) for _ in range(3))
+            fields = dict(center=place(members[m], offset), mass=rng.randint(1, 999), level=0,
+                          threshold=rng.randint(13, 200))
+            if variant >= 2:
+                fields.update(tree.block(base + 9 + k, [dict(center=members[m], mass=m + 1, leaf=True,
+                                                             level=0, threshold=1)]))
+            else:
+                fields.update(leaf=True)
+            children.append(fields)
+        _, root = subtree(len(groups), children)
+        groups.append(make_group(0x0700 + len(groups), root, members))
+
+    notes = ("Small subtrees at 0x060000 that reach the edges of the opening test member by member. "
+             f"Groups 0x0700 to 0x{0x0700 + far_groups - 1:04x} put each member far from one leaf along one "
+             "axis, with a shifted magnitude whose only bit above bit 9 is one of bits 10 to 15, so that it "
+             "must saturate; every unit of the test array meets every axis, bit and level (0 to 2). The next "
+             f"{square_groups} groups give every member the same sum T of three squares of up to 255 from "
+             "two leaves of thresholds T and T + 1 at levels 0 to 3, covering every pair of set bits in "
+             "bits 0 to 7 of each axis on every unit (members m and m + 8). The last four groups have each member open alone, on a leaf and on "
+             "an inner node whose one child then opens for that member only.")
+    return tree.nodes, groups, notes
+
+
 CASES = [
     ("workload", case_workload),
     ("tags", case_tags),
@@ -532,6 +666,7 @@ CASES = [
     ("overflow", case_overflow),
     ("shared", case_shared),
     ("park", case_park),
+    ("edges", case_edges),
 ]
 
 

@@ -83,3 +83,16 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+[[allow]]
+what = "constant_output"
+names = ["il_data[122]", "il_data[123]", "il_data[124]", "il_data[125]", "il_data[126]", "il_data[127]"]
+reason = "bits 127:122 of an interaction-list entry are zero by its format (plan, Interaction-list entry)"
+
+# lane-level bench: drives wfe_lane's own ports (tb/README.rst, Lane testbench)
+[[extra_bench]]
+top = "wfe_lane_tb"
+files = ["tb/models/ICGx2_ASAP7_75t_L.v", "tb/models/fakeram_256x128.v", "tb/models/fakeram_32x46.v",
+         "tb/wfe_tb_pkg.sv", "tb/wfe_lane_tb.sv"]
+plusargs = ["+test=walk", "+test=pairs", "+test=edges", "+test=tags", "+test=wide", "+test=overflow",
+            "+test=collide", "+test=reset", "+test=credits", "+test=invalidate"]

@@ -137,6 +137,7 @@ module wfe_top_tb;
   random_source rng;
   tree_case     main_case;
   tree_case     second_case;
+  tree_case     edges_case;
   tree_case     net_case;
 
   // bench state
@@ -176,6 +177,7 @@ module wfe_top_tb;
   int      max_busy_entries;
 
   int      outstanding [LANES];
+  logic [127:0] il_data_held [LANES];
   longint  credit_due [LANES][$];
   int      depth_allowed;
   int      depth_next;
@@ -1070,6 +1072,20 @@ module wfe_top_tb;
       for (int lane = 0; lane < LANES; lane++)
         if (il_valid[lane] !== 1'b0)
           fail($sformatf("il%0d_valid is not low during the core reset", lane));
+
+    // il<n>_data is zero from the core reset until the lane's first entry, then holds the last one
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst_n !== 1'b1 && fall_edges >= 5)
+        il_data_held[lane] = '0;
+      if (il_valid[lane] === 1'b1 && !lane_quiet) begin
+        il_data_held[lane] = il_data[lane];
+      end else if (il_data[lane] !== il_data_held[lane]) begin
+        fail($sformatf("il%0d_data is %032h without an entry; %s %032h", lane, il_data[lane],
+                       il_data_held[lane] == 0 ? "zero expected since the core reset, or" : "the last entry was",
+                       il_data_held[lane]));
+        il_data_held[lane] = il_data[lane];
+      end
+    end
     if (rst_n === 1'b1 && rise_edges > 4 && cycle > 8) begin
       if ($isunknown(rsp_ready) || $isunknown(req_valid) || $isunknown(il_valid))
         fail("a control output is unknown after the reset");
@@ -1630,6 +1646,23 @@ module wfe_top_tb;
       wait_done();
       wait_quiet();
       check_counters(1);
+
+      // far distances that must saturate and sums of squares of up to 255 at the threshold,
+      // member by member (the edges case), each group on all four lanes
+      if (edges_case != null) begin
+        net_case = edges_case;
+        policy = POLICY_STAGGER;
+        stagger_max = 4;
+        queue_case_groups(edges_case, 0);
+        wait_done();
+        wait_quiet();
+        check_counters(1);
+        note($sformatf("edges case: %0d groups on every lane", stagger_rounds));
+        if (stagger_rounds != edges_case.groups.size())
+          fail($sformatf("only %0d of the %0d edges groups went to every lane", stagger_rounds,
+                         edges_case.groups.size()));
+        policy = POLICY_NORMAL;
+      end
     end
   endtask
 
@@ -2158,6 +2191,7 @@ module wfe_top_tb;
       entry_busy[e] = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       outstanding[lane] = 0;
+      il_data_held[lane] = '0;
       entries_seen[lane] = 0;
       groups_ended[lane] = 0;
       visits_expected[lane] = 0;
@@ -2184,6 +2218,13 @@ module wfe_top_tb;
     main_case = load_case(case_name);
     if (second_case_name != "")
       second_case = load_case(second_case_name);
+    if (test_name == "mirror") begin
+      edges_case = load_case("edges");
+      if (edges_case == null) begin
+        $display("BENCH FAIL: the edges case cannot be read");
+        $finish;
+      end
+    end
     if (main_case == null || (second_case_name != "" && second_case == null)) begin
       $display("BENCH FAIL: the case files cannot be read");
       $finish;
