@@ -24,9 +24,9 @@ cases-check:
 
 # testbench, coverage and mutants through the sign-off command
 bench-lane:
-	$(SIGNOFF) run signoff/wfe_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-lane-bench
+	$(SIGNOFF) run signoff/wfe_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-lane-bench
 bench-top:
-	$(SIGNOFF) run signoff/wfe_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-top-bench
+	$(SIGNOFF) run signoff/wfe_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-top-bench
 
 # constraints and taps before routing
 early-lane: $(BUILD)/$(LANE)/3_4_detail.def
@@ -34,13 +34,19 @@ early-lane: $(BUILD)/$(LANE)/3_4_detail.def
 early-top: $(BUILD)/$(TOP)/3_4_detail.def
 	$(SIGNOFF) run signoff/wfe_top.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-top-early
 
-ci: reference-check cases-check bench-lane bench-top lane-place lane-place-equivalence top-place early-lane early-top checks
+# the benches run beside the layout; the checks read what the layout has built, so they follow it
+.PHONY: ci-layout
+ci: reference-check cases-check
+	$(MAKE) bench-lane bench-top ci-layout
+ci-layout:
+	$(MAKE) lane-place top-place
+	$(MAKE) lane-place-equivalence early-lane early-top checks
 
 # every level from the RTL to GDS, the whole sign-off at each level, then the own checks; a failing level stops nothing
 SIGNOFF_OUT = $(BUILD)/signoff
 signoff: lane-gds lane-views top-gds run-pictures
 	status=0; \
-	$(SIGNOFF) run signoff/wfe_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe_lane || status=1; \
-	$(SIGNOFF) run signoff/wfe_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe_top || status=1; \
+	$(SIGNOFF) run signoff/wfe_lane.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_lane || status=1; \
+	$(SIGNOFF) run signoff/wfe_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_top || status=1; \
 	$(MAKE) checks checks-final || status=1; \
 	test $$status -eq 0
