@@ -81,25 +81,26 @@ id      fix                                                                cover
 ======= ================================================================== ================================================ ==========
 DR-1    A replay takes stage H; the walker's node before C0 is abandoned   bench run ``replay``; pipeline model             closed
         and reissued; ready slots alternate; ``fill_slots`` is a mask.
-DR-2    One event register per slot holds a miss while the table is full;  bench run ``contention``; message model         closed
+DR-2    One event register per slot holds a miss while the table is full;  bench run ``contention``; message model          closed
         fills take two tag-port cycles a record.
-DR-3    No merge once record 0 has left the unpacker; a later miss is      bench run ``contention``; pipeline model         closed
-        held until the entry frees and looked up again.
-DR-4    Waiting slots read with record 0, ``OTU_COUNT`` of 8 or 4:         bench figure ``flit_to_il_cycles`` (10); run     closed
-        8 + B cycles.                                                      record *Sizing* (12 at 4 units)
+DR-3    No merge once record 0 has left the unpacker; a later miss is held bench run ``contention``; pipeline model         closed
+        until the entry frees and looked up again.
+DR-4    Waiting slots read with record 0, ``OTU_COUNT`` of 8 or 4: 8 + B   bench figure ``flit_to_il_cycles`` (10); run     closed
+        cycles.                                                            record *Sizing* (12 at 4 units)
 DR-5    Magnitude, then shift, then saturation.                            reference model check; bench run ``mirror``      closed
 DR-6    Resynchronization marker and echo; flits before the echo dropped;  bench run ``core_reset``                         closed
         force pipelines share the reset; excess credits dropped and
         counted.
-DR-7    Tag sweep after each core reset with lookups held; clock gates     own check ``xprop`` at both levels; gate-level   open
-        enabled during reset.                                              runs from random starts (sign-off gatesim)
-                                                                           not yet passed
+DR-7    Tag sweep after each core reset with lookups held; clock gates     own check ``xprop`` at both levels; sign-off     closed
+        enabled during reset.                                              gatesim at both levels (synthesized and final
+                                                                           netlists from three random starts and all ones)
 DR-8    Node buffer turned R90 at 53% in a 2:1 lane, else 2:1 at the       run record *Lane floorplan trial*; floorplan     closed
         upright height with the utilization listed.                        check (utilization pending)
-DR-9    An 8 to 10 um strip at the east edge with a tap column and the     top placement and floorplan check; sign-off      open
-        port buffers.                                                      placement and electrical at the top not yet
-                                                                           run
-DR-10   Each lane's crossbar register sits beside that lane.               top placed timing (+74 ps)                       closed
+DR-9    An 8 to 10 um strip at the east edge with a tap column and the     top floorplan check; top sign-off placement,     closed
+        port buffers.                                                      electrical and slack (run record *First full
+                                                                           pass*)
+DR-10   Each lane's crossbar register sits beside that lane.               top placed timing (+74 ps); flat timing of the   closed
+                                                                           tile (crossings met by 482.8 ps at slow)
 R2-1    ``fill_index`` on the fill port; only the missed record names      bench run ``tags``; message model                closed
         slots, later siblings are written at their own index.
 R2-2    Waiting slots read as record 0 leaves the unpacker, in the cycle   bench run ``contention``; both models            closed
@@ -110,6 +111,6 @@ R2-4    Tag from each record's own ID; a header format bit selects two     bench
         full records a flit.
 R2-5    ``CTRL.invalidate`` clears the lanes' valid bits and sweeps the    bench run ``invalidate``                         closed
         cache tags, with a completion status.
-R2-6    Replays are never abandoned; a second follows B cycles behind the  bench run ``replay``; pipeline model            closed
+R2-6    Replays are never abandoned; a second follows B cycles behind the  bench run ``replay``; pipeline model             closed
         first.
 ======= ================================================================== ================================================ ==========

@@ -168,36 +168,36 @@ The lane's ports other than the interaction list and scan face the top's
 crossbar and registers. The lane registers every port on both sides of its
 edge. ``rst_n`` is synchronous and comes from a top register.
 
-=================== ===== ====== ===========================================================
-port                dir   width  function
-=================== ===== ====== ===========================================================
-``clk``             in    1      core clock
-``rst_n``           in    1      synchronous reset, active low
-``fill_valid``      in    1      a fill word is present
-``fill_kind``       in    2      0 record, 1 descriptor header, 2 member word, 3 invalidate
-``fill_slots``      in    2      record: slots to wake; descriptor: the slot filled
-``fill_index``      in    8      record: node buffer index; member word: word number 0 to 5
-``fill_data``       in    128    the word
-``evt_valid``       out   1      an event this cycle (no ready: the top always accepts)
-``evt_kind``        out   1      0 miss, 1 done
-``evt_slot``        out   1      the slot
-``evt_node``        out   24     miss: the missed node ID
-``evt_count``       out   3      miss: siblings after the missed node
-``slot_free``       out   2      slot s holds no group
-``cfg_il_depth``    in    4      credit depth
-``cnt_visit``       out   1      one pulse a visit reaching stage M
-``cnt_miss``        out   1      one pulse a miss event
-``cnt_entry``       out   1      one pulse an entry sent
-``cnt_group``       out   1      one pulse a group ended
-``cnt_credit_error`` out  1      one pulse a dropped credit
-``cnt_overflow``    out   1      one pulse a stack overflow
-``il_valid``        out   1      as the tile's ``il<n>_valid``
-``il_data``         out   128    as the tile's ``il<n>_data``
-``il_credit``       in    1      as the tile's ``il<n>_credit``
-``scan_en``         in    1      scan shift enable
-``scan_in``         in    2      scan chain inputs
-``scan_out``        out   2      scan chain outputs
-=================== ===== ====== ===========================================================
+==================== ===== ====== ===========================================================
+port                 dir   width  function
+==================== ===== ====== ===========================================================
+``clk``              in    1      core clock
+``rst_n``            in    1      synchronous reset, active low
+``fill_valid``       in    1      a fill word is present
+``fill_kind``        in    2      0 record, 1 descriptor header, 2 member word, 3 invalidate
+``fill_slots``       in    2      record: slots to wake; descriptor: the slot filled
+``fill_index``       in    8      record: node buffer index; member word: word number 0 to 5
+``fill_data``        in    128    the word
+``evt_valid``        out   1      an event this cycle (no ready: the top always accepts)
+``evt_kind``         out   1      0 miss, 1 done
+``evt_slot``         out   1      the slot
+``evt_node``         out   24     miss: the missed node ID
+``evt_count``        out   3      miss: siblings after the missed node
+``slot_free``        out   2      slot s holds no group
+``cfg_il_depth``     in    4      credit depth
+``cnt_visit``        out   1      one pulse a visit reaching stage M
+``cnt_miss``         out   1      one pulse a miss event
+``cnt_entry``        out   1      one pulse an entry sent
+``cnt_group``        out   1      one pulse a group ended
+``cnt_credit_error`` out   1      one pulse a dropped credit
+``cnt_overflow``     out   1      one pulse a stack overflow
+``il_valid``         out   1      as the tile's ``il<n>_valid``
+``il_data``          out   128    as the tile's ``il<n>_data``
+``il_credit``        in    1      as the tile's ``il<n>_credit``
+``scan_en``          in    1      scan shift enable
+``scan_in``          in    2      scan chain inputs
+``scan_out``         out   2      scan chain outputs
+==================== ===== ====== ===========================================================
 
 Fill words
 ~~~~~~~~~~

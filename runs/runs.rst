@@ -1,0 +1,21 @@
+Runs
+====
+
+One row a run that decided something, newest last. Setup (WNS, TNS) is at
+the slow corner and hold at the fast corner, both as the flow reports them at
+the stage reached, unless the row names a sign-off run. Overflow is what
+global routing left over the adjusted capacity, and DRC the router's count
+after detailed routing. Area is the standard cells' area. A dash is a figure
+that the run did not produce.
+
+========================= ===== ============= ======== ======== ========= ================= === ========== =====================================
+run                       level stage reached WNS (ps) TNS (ps) hold (ps) overflow (tracks) DRC area (um2) record
+========================= ===== ============= ======== ======== ========= ================= === ========== =====================================
+lane R90 trial            lane  route         +91.8    0        --        --                602 --         *Lane floorplan trial*
+opening-test units        lane  synthesis     --       --       --        --                --  --         *Sizing: opening-test units per lane*
+first full pass, flow     lane  GDS           +78.7    0        +7.5      1                 0   3,104      *First full pass*
+first full pass, flow     top   GDS           +150.8   0        +9.7      8                 0   2,730      *First full pass*
+first full pass, flat     tile  GDS           +78.7    0        +9.1      --                --  --         *Flat timing of the tile*
+first full pass, sign-off lane  sign-off      +88.0    0        +7.5      --                0   3,104      *First full pass*
+first full pass, sign-off top   sign-off      +165.7   0        +9.5      --                0   2,730      *First full pass*
+========================= ===== ============= ======== ======== ========= ================= === ========== =====================================

@@ -1,0 +1,32 @@
+name,figure,value
+wfe_lane,bench_cycles,28651
+wfe_lane,bench_flit_to_il_cycles,10
+wfe_lane,bench_visit_cycles,7
+wfe_lane,cell_area_um2,3104.02
+wfe_lane,core_area_um2,12800.8
+wfe_lane,die_area_um2,14934.6
+wfe_lane,excepted_endpoints,0
+wfe_lane,exceptions,2
+wfe_lane,hold_slack_ns,0.007484
+wfe_lane,period_ns,1.25
+wfe_lane,power_mw,19.966
+wfe_lane,setup_slack_ns,0.087999
+wfe_lane,synth_cells,15339
+wfe_lane,timed_endpoints,18818
+wfe_lane,wire_length_um,128354
+wfe_top,bench_cycles,28651
+wfe_top,bench_flit_to_il_cycles,10
+wfe_top,bench_visit_cycles,7
+wfe_top,cell_area_um2,2729.51
+wfe_top,core_area_um2,102187
+wfe_top,die_area_um2,103591
+wfe_top,excepted_endpoints,344
+wfe_top,exceptions,9
+wfe_top,hold_slack_ns,0.009507
+wfe_top,max_delays_ns,1.25
+wfe_top,period_ns,1.25
+wfe_top,power_mw,125.147
+wfe_top,setup_slack_ns,0.165726
+wfe_top,synth_cells,12446
+wfe_top,timed_endpoints,19068
+wfe_top,wire_length_um,327526
