@@ -6,7 +6,9 @@ the slow corner and hold at the fast corner, both as the flow reports them at
 the stage reached, unless the row names a sign-off run. Overflow is what
 global routing left over the adjusted capacity, and DRC the router's count
 after detailed routing. Area is the standard cells' area. A dash is a figure
-that the run did not produce.
+that the run did not produce. ``signoff.csv`` holds the figures of the
+last whole sign-off of each level, written by the sign-off command's
+``--record`` in ``make signoff``.
 
 ========================= ===== ============= ======== ======== ========= ================= === ========== =====================================
 run                       level stage reached WNS (ps) TNS (ps) hold (ps) overflow (tracks) DRC area (um2) record
