@@ -10,9 +10,9 @@ that the run did not produce. ``signoff.csv`` holds the figures of the
 last whole sign-off of each level, written by the sign-off command's
 ``--record`` in ``make signoff``.
 
-========================= ===== ============= ======== ======== ========= ================= === ========== =====================================
+========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================
 run                       level stage reached WNS (ps) TNS (ps) hold (ps) overflow (tracks) DRC area (um2) record
-========================= ===== ============= ======== ======== ========= ================= === ========== =====================================
+========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================
 lane R90 trial            lane  route         +91.8    0        --        --                602 --         *Lane floorplan trial*
 opening-test units        lane  synthesis     --       --       --        --                --  --         *Sizing: opening-test units per lane*
 first full pass, flow     lane  GDS           +78.7    0        +7.5      1                 0   3,104      *First full pass*
@@ -20,4 +20,5 @@ first full pass, flow     top   GDS           +150.8   0        +9.7      8     
 first full pass, flat     tile  GDS           +78.7    0        +9.1      --                --  --         *Flat timing of the tile*
 first full pass, sign-off lane  sign-off      +88.0    0        +7.5      --                0   3,104      *First full pass*
 first full pass, sign-off top   sign-off      +165.7   0        +9.5      --                0   2,730      *First full pass*
-========================= ===== ============= ======== ======== ========= ================= === ========== =====================================
+second R90 trial, stubs   lane  route         +90.5    0        +5.4      2                 560 --         *Lane floorplan trial: node buffer turned R90, second attempt*
+========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================

@@ -52,7 +52,7 @@ macro powers, so those figures are estimates.
 | channels between lanes | 12 um | | 5.95 um | | checks |
 | top outline | about 1.5:1, taller N-S | | 1.379:1 | | checks |
 | lane outline | 2:1, wider E-W | 2.001:1 | | | checks |
-| lane starting utilization | 53% | **28.3%** (open) | | | checks; *Lane floorplan trial* |
+| lane starting utilization | 53% | **28.3%** (open) | | | checks; both R90 trials |
 | cells (estimate) | lane 26,000, top 15,000, tile 119,000 | 15,330 | 12,441 | 73,761 synthesized, 87,037 placed | sign-off size, levels |
 | SRAM macros | 17 | 3 | 5 | 17 | sign-off macros |
 | routing layers | lane M1-M6, top M1-M7 | M6 | M7 | | sign-off routing; checks |
@@ -65,7 +65,7 @@ macro powers, so those figures are estimates.
 
 | item | figure | cause |
 |---|---|---|
-| lane starting utilization (`lane_utilization` in `signoff/pending`) | 28.3% against 53% | The node buffer turned R90 left 602 router violations at its pin face, so the lane is 2:1 at the upright node buffer's height (*Lane floorplan trial*). |
+| lane starting utilization (`lane_utilization` in `signoff/pending`) | 28.3% against 53% | Two trials with the node buffer turned R90 left 602 and 560 router violations at its pin face. The kit's M4 rules let no wire or via reach its pins along a face parallel to M4, so the lane is 2:1 at the upright node buffer's height (*Lane floorplan trial* and its second attempt). |
 | ECO revision and hand-off | not started | |
 
 Weaknesses that stand, with their reasons in the records:
