@@ -21,4 +21,5 @@ first full pass, flat     tile  GDS           +78.7    0        +9.1      --    
 first full pass, sign-off lane  sign-off      +88.0    0        +7.5      --                0   3,104      *First full pass*
 first full pass, sign-off top   sign-off      +165.7   0        +9.5      --                0   2,730      *First full pass*
 second R90 trial, stubs   lane  route         +90.5    0        +5.4      2                 560 --         *Lane floorplan trial: node buffer turned R90, second attempt*
+make signoff              both  sign-off      +88.0    0        +7.5      --                0   3,104      *make signoff at commit fcb4504*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================

@@ -12,16 +12,15 @@ APB registers). It is built in ASAP7 at 800 MHz.
 <img src="runs/wfe_top_layout.png" alt="wfe_top routed, the four lanes on the east side" width="240">
 <img src="runs/wfe_lane_layout.png" alt="wfe_lane routed, node buffer at the west edge" width="360">
 
-**Status.** Both levels are routed to GDS at 1,250 ps, and the whole
-sign-off of each level has run on them. The lane's first whole run failed
-only its structure and mutant checks, both answered since (*First full
-pass*); the top's passed every check but `levels`, which reads that lane
-run. `make signoff` at commit fcb4504 is running. The design is **not signed off**: the lane's starting utilization
-(28.3% against 53%) stays open, so one of the project's own checks is
-open. The ECO revision (revised request pins, 680 ps response and 625 ps
-interaction-list budgets) and the hand-off are not started. RTL freeze is
-declared at commit 00dbfae, the last change under `rtl/`; a later RTL
-change needs a reason from a report, a review or a failing test.
+**Status.** Both levels are routed to GDS at 1,250 ps, and `make signoff`
+on a clean checkout of commit fcb4504 gave **SIGNOFF PASS** at the lane and
+at the top, in both modes at every corner (*make signoff at commit
+fcb4504*). The design is still **not signed off**, because one of the
+project's own checks is open: the lane's starting utilization is 28.3%
+against 53%. The ECO revision (revised request pins, 680 ps response and
+625 ps interaction-list budgets) and the hand-off are not started. RTL
+freeze is declared at commit 00dbfae, the last change under `rtl/`. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 The documents are in `doc/`: *Rockrose-WFE tile: implementation plan*
 (formats, pipelines, clocks, floorplan, budgets), *Rockrose-WFE tile:
@@ -31,7 +30,8 @@ review*. Runs and their records are in `runs/` (table in `runs/runs.rst`).
 ## Targets and results
 
 Figures come from the build of commit fcb4504 (RTL frozen at 00dbfae). *Sign-off*
-means the whole `signoff run` of that level in `make signoff`; its figures
+means the whole `signoff run` of that level in `make signoff` (*make signoff at
+commit fcb4504*); its figures
 are in `runs/signoff.csv`. *Checks* are the project's own (`checks/`), on
 the placed databases unless the row says final. SRAM paths rest on the
 kit's typical-only SRAM views, and power and IR drop on the specification's
@@ -61,7 +61,15 @@ macro powers, so those figures are estimates.
 | mutants (all, control) | 26 of 30, 14 of 20 | 28, 20 | 29, 20 | | sign-off mutants |
 
 
-## Open items
+## Closed and open
+
+Closed: the trial netlist of both levels through placement within 5% of the
+period, the first full pass of both levels to GDS with the whole sign-off,
+the flat timing and the own checks, coverage and mutants in CI, RTL freeze,
+and the six cases of the plan's second review (*Rockrose-WFE tile: design
+review*, every row closed).
+
+Open:
 
 | item | figure | cause |
 |---|---|---|
