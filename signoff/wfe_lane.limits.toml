@@ -32,3 +32,10 @@ uncertainty_ns = [0.008, 0.038]
 [[goal]]
 figure = "bench_max_visit_cycles"
 max = 7
+
+# outline at RTL freeze: a 2:1 lane at 53% starting utilization
+# the frozen RTL places 2,535 um2 of cells and 1,541 um2 of macros at the floorplan,
+# so 53% +- 1% gives a core of 7,690 to 7,840 um2 (about 125 x 62.5 um) and a die of at most 8,300 um2
+[[goal]]
+figure = "die_area_um2"
+max = 8300
