@@ -36,9 +36,8 @@ foreach upper [lrange $lanes 0 end-1] lower [lrange $lanes 1 end] {
     create_blockage -region [list [microns [$top_box xMin]] [microns [$bottom_box yMax]] [microns [$top_box xMax]] [microns [$top_box yMin]]]
 }
 
-# cache macros, upright with their pins on the east face (MY) or west face (R0)
-# north end, below the APB: a data macro against the west edge, its pin channel, then a data macro and the tag macro back to back
-# south end, above the request register: two data macros, each with its pin channel to the east
+# cache macros, upright in two columns whose pins face one channel: the west column MY, the east column R0
+# data macros at the north and south ends of both columns, the tag macro at the middle of the east column
 set cache_macros [instances_of fakeram_256x128]
 set tags [lmap macro $cache_macros {expr {[string match $tag_macro_pattern [$macro getName]] ? $macro : [continue]}}]
 set data [by_name [lmap macro $cache_macros {expr {[string match $tag_macro_pattern [$macro getName]] ? [continue] : $macro}}]]
@@ -49,22 +48,17 @@ set macro_width [microns [[[lindex $data 0] getMaster] getWidth]]
 set macro_height [microns [[[lindex $data 0] getMaster] getHeight]]
 set north_y [expr {$core_ury - $apb_band - $macro_height}]
 set south_y [expr {$core_lly + $request_band}]
-set second_x [expr {$core_llx + $macro_width + $macro_channel}]
+set middle_y [expr {($core_lly + $core_ury - $macro_height) / 2}]
+set east_column_x [expr {$core_llx + $macro_width + $macro_channel}]
 set placements [list \
     [lindex $data 0] $core_llx $north_y MY \
-    [lindex $data 1] $second_x $north_y R0 \
-    [lindex $tags 0] back_to_back $north_y MY \
+    [lindex $data 1] $east_column_x $north_y R0 \
+    [lindex $tags 0] $east_column_x $middle_y R0 \
     [lindex $data 2] $core_llx $south_y MY \
-    [lindex $data 3] $second_x $south_y MY]
-set previous {}
+    [lindex $data 3] $east_column_x $south_y R0]
 foreach {macro x y orientation} $placements {
-    # placement snaps pins to tracks, so the tag macro starts a little east of its neighbour's back
-    if {$x eq "back_to_back"} {
-        set x [expr {[microns [[$previous getBBox] xMax]] + 0.1}]
-    }
     place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation
     report_macro $macro
-    set previous $macro
 }
 
 save_stage

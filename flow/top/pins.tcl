@@ -59,7 +59,7 @@ lassign [pin_span {rsp_*} y] low high
 keep_in_region response_registers [port_registers {rsp_*}] \
     [list $core_llx [expr {$low - $edge_register_margin}] [expr {$core_llx + $edge_register_depth}] [expr {$high + $edge_register_margin}]]
 keep_in_region request_registers [port_registers {req_*}] \
-    [list $core_llx $core_lly [expr {$core_llx + 3 * $request_band}] [expr {$core_lly + $request_band}]]
+    [list $core_llx $core_lly [expr {min($core_llx + 3 * $request_band, $strip_east)}] [expr {$core_lly + $request_band}]]
 keep_in_region apb_registers [port_registers {psel penable pwrite paddr* pwdata* prdata* pready pslverr}] \
     [list $core_llx [expr {$core_ury - $apb_band}] $strip_east $core_ury]
 

@@ -1,6 +1,6 @@
 # outline: the lanes stand in one column against the east edge, the shared units in the west strip
-# west strip: three upright cache macros (3 x 16.72 um), one pin channel (18 um) and a spine of 20 um beside the lanes
-set west_strip 90.0
+# west strip: two columns of upright cache macros (2 x 16.72 um) facing one pin channel (18 um), and a spine of 16.5 um beside the lanes
+set west_strip 68.0
 set east_strip 9.0
 set lane_channel 6.0
 set column_ends 6.0
@@ -14,6 +14,7 @@ set macro_channel 18.0
 set apb_band 20.0
 set request_band 24.0
 set tag_macro_pattern *tag*
+# the tag macro stands between the north and south groups, at the middle of the east column
 
 # rows, taps and layers
 set site_name asap7sc7p5t
