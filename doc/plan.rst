@@ -17,13 +17,22 @@ resets and floorplan, and the derived sizes and margins.
 Levels
 ------
 
-============ ============ ===================== ================ ===========================
-level        module       instances             cells (estimate) macros
-============ ============ ===================== ================ ===========================
-lane         ``wfe_lane`` ``u_lane0`` (north)   26,000           1 ``fakeram_256x128``,
-                          to ``u_lane3``                         2 ``fakeram_32x46``
-top          ``wfe_top``  one                   15,000 own       5 ``fakeram_256x128``
-============ ============ ===================== ================ ===========================
+============ ============ ===================== ============ ============ ===========================
+level        module       instances             cells        cells        macros
+                                                (estimate)   (measured)
+============ ============ ===================== ============ ============ ===========================
+lane         ``wfe_lane`` ``u_lane0`` (north)   26,000       15,330       1 ``fakeram_256x128``,
+                          to ``u_lane3``                                  2 ``fakeram_32x46``
+top          ``wfe_top``  one                   15,000 own   12,441 own   5 ``fakeram_256x128``
+tile                                            119,000      73,761
+============ ============ ===================== ============ ============ ===========================
+
+The measured counts are the synthesized netlists' cells at the frozen RTL
+(runs: *make signoff at commit fcb4504*). They lie below the estimates
+because each opening-test unit builds its three squares from symmetric
+partial products, and because the stacks, valid bits and queues came out
+smaller than planned (runs: *Sizing: opening-test units per lane*). No
+logic was added to reach an estimate.
 
 The lane is instantiated four times with no parameter override, so the
 unique logic is one lane and the top. The sizing parameter is
@@ -521,16 +530,23 @@ Floorplan
 Lane
 ~~~~
 
-The lane is a 2:1 rectangle, wider east-west, at 53% starting
-utilization. At 0.15 to 0.17 um\ :sup:`2` a cell, 26,000 cells and the three
-macros fill 53% of about 10,300 to 11,200 um\ :sup:`2`, about 145 x 73 um.
-The node buffer (16.72 x 84 um upright, pins on one short edge on M4) is
-taller than that, so the first floorplan turns it R90 (84 x 16.72 um) along
-the north-west part of the lane with its pins reached from M5. If its pins
-do not route without violations, the lane keeps 2:1 at the upright node
-buffer's height (about 176 x 88 um) with the node buffer upright at the
-west edge, pins facing east, and its utilization stands in the pending
-list with the measured figure. The stacks sit beside the walker at the
+The lane's outline follows from the frozen RTL's measured figures. At the
+floorplan its cells take 2,535 um\ :sup:`2` and its three macros
+1,541 um\ :sup:`2`, so 53% starting utilization asks for a core of
+7,690 to 7,840 um\ :sup:`2`. At 2:1 that is about 125 x 62 um, and the
+specification's limits set a die of at most 8,300 um\ :sup:`2`. The node
+buffer (16.72 x 84 um upright, pins on one short edge on M4) is taller than
+that core. Turned R90 (84 x 16.72 um) it would fit along the north edge, but
+its pins then face a layer that runs parallel to them. The kit's M4 is
+right-way and rectangles only, and no kit via fits inside the 24 nm pins,
+so both R90 trials left hundreds of router violations against the node
+buffer's own M4 obstruction and rails (runs: *Lane floorplan trial: node
+buffer turned R90* and its second attempt).
+
+The lane therefore stays 2:1 at the upright node buffer's height: a die of
+172.85 x 86.40 um (14,934.6 um\ :sup:`2`) at 28.3% starting utilization.
+Both figures stand in the pending list. The node buffer stands at the west
+edge with its pins facing east. The stacks sit beside the walker at the
 middle of the test array, which is two rows of four units with their member
 registers. The interaction-list queue and output register line the east
 edge. The lane routes on M1 to M6, with supply straps on M5 and M6 and
@@ -539,21 +555,42 @@ supply pins on M6.
 Top
 ~~~
 
-The top is about 1.5:1, taller north-south, about 262 x 380 um with upright
-lanes. The four lanes stand in one column against the east edge,
-``u_lane0`` to the north, 6 um apart (at most 12 um), with no cells in the
-channels. An 8 to 10 um strip between the lanes and the east edge holds a
-tap column and the 520 buffers of the interaction-list ports. The west
-strip, about 75 um wide, holds the shared units: the response register at
-the middle of the west edge, the unpacker, miss table and cache control
-east of it, two data macros and the tag macro at the strip's north end and
-two data macros at its south end with their pins facing the cache control.
-The crossbar's registers run north-south between the strip and the lanes,
-each lane's beside it. The request register sits in the south-west corner,
-within 60 um of both request pin sites, and the APB slave under its pins at
-the north edge. The top routes on M1 to M7. M7 is vertical, so no top net
-crosses a lane east-west, and M7 straps across the tile join the lanes' M6
-supply pins.
+The lane column sets the top's height: four lanes of 86.40 um, three 6 um
+channels and 6 um at each end give a core of 375.84 um and a die of 378 um.
+At 1.5:1 the die is 252 um wide. With 172.85 um of lane, a 9 um east strip
+and 1.08 um margins, the west strip is 68 um. It holds two columns of
+upright cache macros (16.72 um each) whose pins face one shared 18 um
+channel, and a 16.5 um spine beside the lanes. The top's own cells take
+about 2,750 um\ :sup:`2`, about a fifth of the strip beside the macros.
+
+The four lanes stand in one column against the east edge, ``u_lane0`` to
+the north, 6 um apart (at most 12 um), with no cells in the channels. The
+east strip holds a tap column and the 520 buffers of the interaction-list
+ports. In the west strip the data macros take the north and south ends of
+both columns, the west column mirrored and the east column in R0. The tag
+macro stands in the east column at the middle, beside the cache control.
+The response register sits at the middle of the west edge, with the
+unpacker and miss table east of it. The crossbar's registers run
+north-south in the spine, each lane's beside it. The request register sits
+in the south-west corner, and the APB slave under its pins at the north
+edge. The top routes on M1 to M7. M7 is vertical, so no top net crosses a
+lane east-west, and M7 straps across the tile join the lanes' M6 supply
+pins.
+
+======= ========================= ================== ==================
+level   die (um)                  estimate basis     measured basis
+======= ========================= ================== ==================
+lane    172.85 x 86.40            145 x 73 (26,000   125 x 62 at 53% is
+                                  cells at 53%)      not reachable, see
+                                                     above
+top     252.02 x 378.00           262 x 380          lane column and a
+                                                     68 um west strip
+tile    252.02 x 378.00           about 262 x 380    the top's outline
+======= ========================= ================== ==================
+
+In the revised chip floorplan the request pins move to the west third of
+the south edge, beside the request register. Every other pin, the macros
+and both outlines stay.
 
 Timing budgets
 --------------
