@@ -23,4 +23,5 @@ first full pass, sign-off top   sign-off      +165.7   0        +9.5      --    
 second R90 trial, stubs   lane  route         +90.5    0        +5.4      2                 560 --         *Lane floorplan trial: node buffer turned R90, second attempt*
 make signoff              both  sign-off      +88.0    0        +7.5      --                0   3,104      *make signoff at commit fcb4504*
 top 1.5:1 trial, flow     top   GDS           +202.9   0        +12.2     3                 0   2,747      *Top outline trial at 1.5:1*
+base timed for revision   top   GDS           +202.9   0        +12.2     --                --  2,747      *Reading of the base before the freeze*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================
