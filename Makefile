@@ -5,6 +5,9 @@ include tools/tools.mk
 include flow/flow.mk
 include model/protocol/model.mk
 include checks/checks.mk
+include eco/eco.mk
+include checks/revision.mk
+include handoff/handoff.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -43,10 +46,24 @@ ci-layout:
 	$(MAKE) lane-place-equivalence early-lane early-top checks
 
 # every level from the RTL to GDS, the whole sign-off at each level, then the own checks; a failing level stops nothing
+# the revision follows the base, from the base's routed databases
 SIGNOFF_OUT = $(BUILD)/signoff
-signoff: lane-gds lane-views top-gds run-pictures
+.PHONY: signoff-base signoff-revision
+signoff:
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-revision || status=1; \
+	test $$status -eq 0
+signoff-base: lane-gds lane-views top-gds run-pictures
 	status=0; \
 	$(SIGNOFF) run signoff/wfe_lane.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_lane || status=1; \
 	$(SIGNOFF) run signoff/wfe_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_top || status=1; \
 	$(MAKE) checks checks-final || status=1; \
+	test $$status -eq 0
+signoff-revision: eco runs/wfe_top_eco_layout.png
+	status=0; \
+	$(SIGNOFF) run signoff/wfe_lane_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_lane_eco || status=1; \
+	$(SIGNOFF) run signoff/wfe_top_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_top_eco || status=1; \
+	$(MAKE) checks-revision check-flat-timing-revision || status=1; \
+	$(MAKE) handoff || status=1; \
 	test $$status -eq 0

@@ -1,0 +1,27 @@
+include = ["signoff/wfe_lane.limits.toml", "signoff/wfe_lane.common.toml"]
+design = "designs/wfe_lane.json"
+
+[files]
+synth = "build/wfe_lane/1_synth.v"
+def = "build/eco/wfe_lane/6_final.def"
+gds = "build/eco/wfe_lane/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_32x46"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wfe_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wfe_lane_shift.sdc"]
+
+# the lane's revision is a byte copy of its base, which the frozen check refuses as its own start,
+# so it starts from the base's final netlist; placement, pins and outline are held by the revision's own checks
+[frozen]
+start = "build/wfe_lane/6_final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]

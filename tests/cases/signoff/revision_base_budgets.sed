@@ -1,0 +1,1 @@
+s|^sdc = \["eco/constraints/wfe_top.sdc"\]|sdc = ["constraints/wfe_top.sdc"]|
