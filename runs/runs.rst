@@ -24,4 +24,6 @@ second R90 trial, stubs   lane  route         +90.5    0        +5.4      2     
 make signoff              both  sign-off      +88.0    0        +7.5      --                0   3,104      *make signoff at commit fcb4504*
 top 1.5:1 trial, flow     top   GDS           +202.9   0        +12.2     3                 0   2,747      *Top outline trial at 1.5:1*
 base timed for revision   top   GDS           +202.9   0        +12.2     --                --  2,747      *Reading of the base before the freeze*
+revision ECO, flow        top   GDS           +202.9   0        +12.2     --                0   2,747      *Revision for the revised chip floorplan*
+hand-off views            both  hand-off      --       --       --        --                --  --         *Hand-off views, first build*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================

@@ -1,0 +1,340 @@
+Rockrose-WFE tile: integration notes
+====================================
+
+The tile (``wfe_top``) is delivered as one hard macro in ASAP7 for 800 MHz.
+It contains its four walk lanes (``wfe_lane``, instances ``u_lane0`` to
+``u_lane3``) and its five cache SRAMs, so the chip places and routes only
+the top's outline. The ports and registers are specified in *Rockrose-WFE
+tile: interface*, and the floorplan and budgets are derived in
+*Rockrose-WFE tile: implementation plan*. These notes give what chip
+integration reads from the built views. They cover two revisions. The base
+is the routed tile as built today. The revision (ECO) moves the request
+pins to the south edge and raises two port budgets. Its lanes are the
+base's, unchanged.
+
+Each figure below names the view or run that it was read from. The views
+are those that ``make handoff`` writes to ``build/handoff/base/`` and
+``build/handoff/eco/``. Figures of the revision that could only come from
+its own routed layout are marked *not read*, because that layout did not
+exist when these notes were written.
+
+Views
+-----
+
+Every revision's folder holds the same files. ``MANIFEST.rst`` in the
+folder lists each file with its size and sha256, the commit it was built
+from, the port reading and the sign-off verdicts.
+
+=================== ================================================ =========================================
+view                files                                            origin
+=================== ================================================ =========================================
+layout              ``gds/wfe_top.gds`` (lanes merged in),           copies of the routed builds
+                    ``gds/wfe_lane.gds``
+netlist             ``netlist/wfe_top.v``, ``netlist/wfe_lane.v``    copies of the final netlists
+parasitics          ``spef/<level>_{slow,typical,fast}.spef``        copies of each level's one extraction
+abstract            ``lef/wfe_top.lef``, ``lef/wfe_lane.lef``        ``write_abstract_lef``, and the lane's
+                                                                     is a copy of its flow view
+timing model        ``lib/<level>_{slow,typical,fast}.lib``          ``write_timing_model``, one corner a
+                                                                     session, and the lane's are copies
+constraints         ``sdc/<level>_{func,shift}.sdc``                 ``write_sdc`` from the routed database
+sign-off            ``signoff/<run>.report.json``, ``.verdict.txt``  each level's sign-off run
+reports             ``reports/port_reading.txt``,                    the port reading and the clock latency
+                    ``reports/wfe_top_<corner>.latency.rpt``         of each model session
+=================== ================================================ =========================================
+
+ASAP7 has a single extraction rule set in this flow, so the three SPEF
+files of a level are copies of one extraction and are equal. They hold
+coupling capacitances as extracted.
+
+The SDC files are written in ps and fF, the units of the kit's Liberty, and
+each starts with ``set_units -time ps -capacitance fF``. They need no
+helper script. The committed constraints compute each port budget's
+reference from the routed clock tree, and the written files give that
+reference as a plain ``-reference_pin`` (the register whose clock arrival
+lies nearest the mean, at every corner). They are meant for timing the tile
+from its netlist and SPEF. The functional and shift files of the top keep
+the port drivers (``BUFx4_ASAP7_75t_L``) and loads (5 fF) that the tile was
+signed off with.
+
+The top's timing model is written from the functional constraints without
+the port drivers, so that the chip's own drivers are not counted twice. It
+carries arcs and clock latency but no port budget, so the base and the
+revision give the same model from the same layout. The router warns in
+every model session that the model leaves out path exceptions with
+``-through`` or ``-to``, so a path under such an exception can be tighter
+in the model than in the SDC. The top's only exceptions of that kind bound
+the crossings between ``clk`` and ``pclk``, and which port arcs they touch
+was not checked.
+
+=========== ================================================= =================================================
+revision    top layout and constraints                        sign-off runs
+=========== ================================================= =================================================
+base        ``build/wfe_top/6_final``,                        ``build/signoff/wfe_lane``, ``wfe_top``
+            ``constraints/wfe_top.sdc`` and
+            ``wfe_top_shift.sdc``
+revision    ``build/eco/wfe_top/6_final``,                    ``build/signoff/wfe_lane_eco``, ``wfe_top_eco``
+            ``eco/constraints/wfe_top.sdc`` and the base's
+            ``wfe_top_shift.sdc``
+=========== ================================================= =================================================
+
+Outline and pins
+----------------
+
+The top is 252.018 x 378 um and the lane 172.854 x 86.4 um (``SIZE`` of
+each abstract). The top's abstract blocks M1 to M7 over the whole outline,
+so chip wires may cross the tile on M8 and above only. The top has 954
+signal pins and the lane 320. The port reading of the base found the same
+names and directions in the RTL, the LEF, the three Liberty views and the
+final netlist of each level (see *Port reading* below).
+
+Pins of the top by edge, from the port reading of the base's LEF
+(``--sides``). Positions are the span of a group's pin centres along the
+edge, in um, from the west end of the north and south edges and from the
+south end of the east and west edges.
+
+===== ===== ===== =========================================== =====================================
+edge  layer pins  base                                        revision
+===== ===== ===== =========================================== =====================================
+north M5    110   APB (83 pins, pclk and presetn included)    as the base
+                  at 2.0 to 37.1, scan (25) at 39.2 to 59.1,
+                  ``rst_n`` at 61.2 and ``clk`` at 69.1
+east  M4    520   ``il3_*`` at 24.7 to 44.7, ``il2_*`` at     as the base
+                  117.0 to 137.1, ``il1_*`` at 209.4 to
+                  229.5, ``il0_*`` at 301.7 to 321.8
+                  (130 pins each)
+south       0     none                                        ``req_valid``, ``req_ready``,
+                                                              ``req_data`` (66) in the west third
+                                                              on M5 at 8.1 to 33.0
+west  M4    324   ``req_*`` (66) at 15.8 to 23.9 and          ``rsp_*`` (258) only, as the base
+                  ``rsp_*`` (258) at 181.2 to 208.9
+===== ===== ===== =========================================== =====================================
+
+The revision's counts are read from ``reports/port_reading.txt`` of its
+folder: west 258, south 66 on M5, north 110 and east 520. The request pins
+stand 0.384 um apart in the order they had on the west edge, from south to
+north becoming west to east.
+
+The lane's pins are given for reference. Every signal pin is on M6. The
+west edge (190 pins) faces the top's crossbar and holds scan (2.1 to
+12.8), ``rst_n`` (12.9), the counters, configuration and events (15.9 to
+34.4), ``clk`` (43.2) and the fill port (44.9 to 62.9). The east edge (130
+pins) holds ``il_credit`` (17.2), ``il_valid`` (20.9) and ``il_data``
+(23.1 to 39.3).
+
+Port budgets
+------------
+
+Every budget is an external delay in ps that counts from the mean clock
+arrival at the registers, with a minimum of 0 for hold. The figures come
+from ``constraints/wfe_top.sdc`` and ``wfe_top_shift.sdc``, and they match
+the sign-off limits of the base (``signoff/wfe_top.limits.toml``). The
+revision's come from ``eco/constraints/wfe_top.sdc`` and match its sign-off
+limits, which ``eco/limits.sed`` makes from the base's.
+
+=============================================== ===== ===== ========== ============== ===========
+ports                                           dir   clock func, base func, revision shift
+=============================================== ===== ===== ========== ============== ===========
+``rsp_valid``, ``rsp_data``                     in    clk   500        **680**        4,000
+``rsp_ready``                                   out   clk   500        500            4,000
+``req_valid``, ``req_data``                     out   clk   600        600            4,000
+``req_ready``                                   in    clk   600        600            4,000
+``il<n>_valid``, ``il<n>_data``                 out   clk   500        **625**        4,000
+``il<n>_credit``                                in    clk   500        500            4,000
+``psel``, ``penable``, ``pwrite``, ``paddr``,   in    pclk  4,000      4,000          4,000
+``pwdata``
+``prdata``, ``pready``, ``pslverr``             out   pclk  4,000      4,000          4,000
+``scan_in[0]``, ``scan_out[0]``                 both  pclk  400        400            4,000
+``scan_in[11:1]``, ``scan_out[11:1]``           both  clk   400        400            4,000
+``scan_en``                                     in    clk   held at 0  held at 0      4,000, held
+                                                                                      at 1
+``rst_n``                                       in    clk   0, bound   0, bound       0, bound
+``presetn``                                     in    pclk  0, bound   0, bound       0, bound
+=============================================== ===== ===== ========== ============== ===========
+
+The shift budget is the tester's 40% of the 10 ns shift period. In
+functional mode the scan ports carry nothing, and the nominal 400 ps keeps
+their paths timed. The resets are bounded by ``set_max_delay 1250
+-ignore_clock_latency`` to their synchronizers and have no hold check.
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded
+with 5 fF in the SDC.
+
+In the written SDC the reference registers are
+``u_csr.counters[381]$_SDFFE_PP0P_/CLK`` for ``clk`` and
+``u_apb.access_write_data[2]$_DFFE_PP_/CLK`` for ``pclk`` (base, both
+modes). The revision's layout will have its own.
+
+The lane's budgets are the project's own, derived from the top's, and
+apply inside the tile.
+
+=============================================== ===== ========= =========
+lane ports                                      dir   func      shift
+=============================================== ===== ========= =========
+``fill_*``, ``cfg_il_depth``, ``rst_n``         in    400       4,000
+``evt_*``, ``slot_free``, ``cnt_*``             out   400       4,000
+``il_valid``, ``il_data``                       out   685       4,000
+``il_credit``                                   in    560       4,000
+``scan_in``                                     in    400       4,000
+``scan_out``                                    out   400       4,000
+=============================================== ===== ========= =========
+
+The lane's 685 ps is the top's revised 625 ps plus 60 ps for the top's
+port buffer strip, so the base lane already serves the revision. Its
+reference register in the written SDC is
+``u_nodebuf.valid_bits[10]$_SDFFE_PP0P_/CLK``.
+
+Clocks
+------
+
+======= ======== ======== =========== ================================
+clock   port     func     shift       relation
+======= ======== ======== =========== ================================
+core    ``clk``  1,250 ps 10,000 ps   asynchronous to ``pclk``
+APB     ``pclk`` 10 ns    10 ns       asynchronous to ``clk``
+======= ======== ======== =========== ================================
+
+Uncertainty is 38 ps for setup and 8 ps for hold on both clocks. Derates
+are 5% early and late on cells and nets, and 10% on the SRAMs, which have
+typical views only. The crossings between ``clk`` and ``pclk`` pass
+two-flop synchronizers and a four-phase handshake. In the SDC they are
+bounded by ``set_max_delay 1250 -ignore_clock_latency`` in both directions,
+and their hold is not checked. A chip-level tool must keep the two clocks
+asynchronous to each other.
+
+The clock latency in the timing model, read from the written Liberty as
+the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock
+pin (rising edge, 0 ps input transition), in ps:
+
+======================= ============= ============= =============
+arc                     slow          typical       fast
+======================= ============= ============= =============
+top ``clk``, min / max  262.0 / 320.8 201.6 / 245.7 166.9 / 203.4
+top ``pclk``, min / max 39.2 / 44.1   29.9 / 33.8   24.7 / 28.2
+lane ``clk``, min / max 127.0 / 168.0 96.6 / 127.4  79.4 / 104.9
+======================= ============= ============= =============
+
+At the largest tabulated input transition (about 304 ps) the top's
+``clk`` latency at slow is 290.3 / 348.9 ps. The base's models and the
+revision's are equal while both come from the same layout, and the
+revision's own were not read.
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and may be asserted
+and released at any time, with no timing relation to a clock at the pin.
+Each passes a two-flop synchronizer in its own domain. Every flop of the
+tile has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Assertion therefore also passes the synchronizer, and
+the clock must run while the reset is held. The core registers are in
+reset from the second ``clk`` edge after ``rst_n`` falls to the second
+edge after it rises, and each lane one cycle later than the top
+(*Rockrose-WFE tile: interface*, section *Timing of resets*). The APB
+domain behaves alike on ``pclk``.
+
+The outputs while the core is in reset and the behaviour of each domain's
+reset alone are given in *Rockrose-WFE tile: implementation plan*, section
+*Clocks, resets and modes*.
+
+Scan
+----
+
+The tile has 12 scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``,
+with ``scan_en`` high in shift mode and held low in functional mode. The
+chains come from the flow settings (``chains {pclk 1 clk 3}`` at the top,
+``{clk 2}`` in each lane) and are listed as inserted ports held by
+``scan_en = 0`` in the sign-off configuration of both levels. Lengths are
+those of the flow's scan stitching. The lane chains' route through the top
+was read from the routed top database by tracing each lane scan pin to the
+top's ports.
+
+============ ====== ======= ====================================================
+chain        clock  flops   path
+============ ====== ======= ====================================================
+0            pclk   63      top, ``scan_in[0]`` to ``scan_out[0]``
+1            clk    1,258   top
+2            clk    1,258   top
+3            clk    1,256   top
+4, 6, 8, 10  clk    2,245   lane n = 0 to 3, its chain 0
+5, 7, 9, 11  clk    2,244   lane n = 0 to 3, its chain 1
+============ ====== ======= ====================================================
+
+Chain 4+2n+k enters at top ``scan_in[4+2n+k]``, runs through lane n's
+``scan_in[k]`` and ``scan_out[k]``, and leaves at top
+``scan_out[4+2n+k]``.
+
+The top holds 3,835 scan flops and each lane 4,489 (``SDFH`` cells in the
+final netlists), 21,791 in all, which agrees with the chain lengths.
+ASAP7's scan flop has only an inverted output, so every chain inverts.
+Each chain stays in one clock domain.
+
+Supplies
+--------
+
+============ ======== ===== ======================================================
+level        net      layer pin shapes
+============ ======== ===== ======================================================
+top          VDD, VSS M7    24 vertical straps each, 0.544 um wide, at a 10.8 um
+                            pitch, over the full height
+lane         VDD, VSS M6    16 horizontal straps each, 0.288 um wide, at a 5.4 um
+                            pitch
+============ ======== ===== ======================================================
+
+The shapes are read from each LEF's supply pins. The top routes signals on
+M1 to M7 and the lane on M1 to M6, and the top's M7 straps join the lanes'
+M6 supply pins. The chip's grid must reach the tile's M7 straps from M8,
+because the abstract blocks M1 to M7.
+
+The specification's 3% static IR drop is shared as 1.5% for the top and
+1.5% for the lane, because their drops add (``ir_drop_pct`` in each
+level's sign-off limits). In *make signoff at commit fcb4504* the drop
+was 1.10% in the lane and 0.70% in the top. The top has since been
+re-floorplanned at 1.5:1, so its figure for the handed-off layout is the
+``ir_drop_pct`` of ``signoff/wfe_top.report.json`` in the hand-off folder,
+and it was not read for these notes. The drops were computed with the
+specification's macro powers of 6 mW for each 256x128 SRAM and 1.5 mW for
+each 32x46 SRAM, with ideal supplies at the level's own pins.
+
+Port reading
+------------
+
+``handoff/port_reading.py`` compares, for each level, the names and
+directions of the RTL module's ports with those of the LEF, the Liberty at
+each corner and the final netlist's module header, and prints a verdict
+line per view. ``make handoff-base`` and ``make handoff-eco`` stop when any
+view differs. ``make bad-handoff-ports`` shows the reading failing on a
+top LEF without ``req_ready``. The lines of the base are recorded in
+*Hand-off views, first build*.
+
+Sign-off and listed misses
+--------------------------
+
+The hand-off folder carries the ``report.json`` of each level's sign-off
+run and a verdict summary made from it. ``make handoff`` fails when a
+level's report is missing, when it judged another design, or when the
+GDS it judged is not the one handed off. A report of any verdict is
+handed on as it stands, and ``MANIFEST.rst`` lists each verdict.
+
+The design is not signed off while any row of ``signoff/pending`` stands,
+whatever the verdicts say. At this writing the list holds two rows, both
+of the lane's outline.
+
+=============================== =================================================================
+row                             miss
+=============================== =================================================================
+``lane_utilization``            28.3% starting utilization against 53%
+``wfe_lane:goals:die_area_um2`` 14,934.6 um2 against at most 8,300 um2
+=============================== =================================================================
+
+Both stand because the node buffer could not be turned R90 (*Lane floorplan
+trial* and its second attempt). The handed-off lane is the one that these
+rows describe.
+
+Not read
+--------
+
+The revision's pin sides, layers, reference registers, timing models and
+IR drop were not read, because its routed top did not exist. Its hand-off
+was built only from a copy of the base layout, to prove the targets. No
+sign-off run of either revision was read for these notes. No separate
+typical-corner extraction exists, crosstalk was not analysed, and the
+timing model's handling of the clock crossings was not checked.
