@@ -26,4 +26,6 @@ top 1.5:1 trial, flow     top   GDS           +202.9   0        +12.2     3     
 base timed for revision   top   GDS           +202.9   0        +12.2     --                --  2,747      *Reading of the base before the freeze*
 revision ECO, flow        top   GDS           +202.9   0        +12.2     --                0   2,747      *Revision for the revised chip floorplan*
 hand-off views            both  hand-off      --       --       --        --                --  --         *Hand-off views, first build*
+make signoff, base        lane  sign-off      +88.0    0        +7.5      --                0   3,104      *make signoff of the base at commit d57a2be*
+make signoff, base        top   sign-off      +210.1   0        +11.4     --                0   2,747      *make signoff of the base at commit d57a2be*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================

@@ -17,16 +17,16 @@ wfe_lane,wire_length_um,128354
 wfe_top,bench_cycles,28651
 wfe_top,bench_flit_to_il_cycles,10
 wfe_top,bench_visit_cycles,7
-wfe_top,cell_area_um2,2729.51
-wfe_top,core_area_um2,102187
-wfe_top,die_area_um2,103591
+wfe_top,cell_area_um2,2747
+wfe_top,core_area_um2,93906.6
+wfe_top,die_area_um2,95262.8
 wfe_top,excepted_endpoints,344
 wfe_top,exceptions,9
-wfe_top,hold_slack_ns,0.009507
+wfe_top,hold_slack_ns,0.011407
 wfe_top,max_delays_ns,1.25
 wfe_top,period_ns,1.25
-wfe_top,power_mw,125.147
-wfe_top,setup_slack_ns,0.165726
+wfe_top,power_mw,125.323
+wfe_top,setup_slack_ns,0.210111
 wfe_top,synth_cells,12446
 wfe_top,timed_endpoints,19068
-wfe_top,wire_length_um,327526
+wfe_top,wire_length_um,326600
