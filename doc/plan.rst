@@ -561,7 +561,7 @@ At 1.5:1 the die is 252 um wide. With 172.85 um of lane, a 9 um east strip
 and 1.08 um margins, the west strip is 68 um. It holds two columns of
 upright cache macros (16.72 um each) whose pins face one shared 18 um
 channel, and a 16.5 um spine beside the lanes. The top's own cells take
-about 2,750 um\ :sup:`2`, about a fifth of the strip beside the macros.
+about 2,750 um\ :sup:`2`, about a seventh of the strip beside the macros.
 
 The four lanes stand in one column against the east edge, ``u_lane0`` to
 the north, 6 um apart (at most 12 um), with no cells in the channels. The
