@@ -4,7 +4,9 @@ Rockrose-WFE tile: design review
 The plan was reviewed before design work by reading it against the
 specification, once for ordinary operation, once for limits, errors and
 mode changes, and once for budgets. A second review of the plan read it
-for collisions at the ports and in the formats. Each finding below was
+for collisions at the ports and in the formats. A third review read the
+changed floorplan (the top at 1.5:1, the lane's outline from measured
+figures) and the revision's pins and budgets against the specification. Each finding below was
 shown with a concrete failing case. A row is closed only when the test or
 run that covers it has passed, and the state names that run.
 
@@ -67,6 +69,18 @@ R2-5    serious  The tree is rebuilt at each time step with the same node IDs.
 R2-6    serious  Both slots of a lane wait, A's record reaches H two cycles
                  before B's. The plan's rule drops A, which reaches the
                  interaction list in cycle 19 against the bound of 12.
+R3-1    minor    The node buffer's pins were said to lie on a short edge, but
+                 upright a short edge is 16.72 um and faces north or south, so
+                 they could face neither the lane's logic nor the top's
+                 channel.
+R3-2    minor    The request register was placed in the south-west corner,
+                 which the west column's southern data macro covers
+                 (x 1.08 to 17.80, y 1.08 to 85.08) when no band is stated.
+R3-3    minor    The plan gives a handshake signal its port's budget, which
+                 would give ``rsp_ready`` 680 ps in the revision, while the
+                 table keeps 500 ps.
+R3-4    minor    Four lanes of 86.40 um, three channels and two ends of 6 um
+                 make 375.60 um, not the stated core of 375.84 um.
 ======= ======== ===============================================================
 
 Fixes and coverage
@@ -113,4 +127,12 @@ R2-5    ``CTRL.invalidate`` clears the lanes' valid bits and sweeps the    bench
         cache tags, with a completion status.
 R2-6    Replays are never abandoned; a second follows B cycles behind the  bench run ``replay``; pipeline model             closed
         first.
+R3-1    Text fixed: the pins lie on one long (84 um) edge on M4.           top and lane floorplan checks (macro             closed
+                                                                           orientation, pins toward their logic)
+R3-2    A 20 um APB band at the north edge and a 24 um request band at     top floorplan check (halos, pins); run record    closed
+        the south edge are stated; the macros stand between them.          *Top outline trial at 1.5:1*
+R3-3    The specification raises the response input delay alone, so        revision sign-off ``sdc`` (``rsp_ready`` at      closed
+        ``rsp_ready`` keeps 500 ps; the plan now says so.                  500 ps in the locked limits)
+R3-4    The column rounds up to 1,392 rows of 0.27 um, so the core is      top floorplan check (aspect 1.500:1)             closed
+        375.84 um; the plan now says so.
 ======= ================================================================== ================================================ ==========

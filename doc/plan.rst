@@ -535,7 +535,7 @@ floorplan its cells take 2,535 um\ :sup:`2` and its three macros
 1,541 um\ :sup:`2`, so 53% starting utilization asks for a core of
 7,690 to 7,840 um\ :sup:`2`. At 2:1 that is about 125 x 62 um, and the
 specification's limits set a die of at most 8,300 um\ :sup:`2`. The node
-buffer (16.72 x 84 um upright, pins on one short edge on M4) is taller than
+buffer (16.72 x 84 um upright, pins on one long edge on M4) is taller than
 that core. Turned R90 (84 x 16.72 um) it would fit along the north edge, but
 its pins then face a layer that runs parallel to them. The kit's M4 is
 right-way and rectangles only, and no kit via fits inside the 24 nm pins,
@@ -556,7 +556,8 @@ Top
 ~~~
 
 The lane column sets the top's height: four lanes of 86.40 um, three 6 um
-channels and 6 um at each end give a core of 375.84 um and a die of 378 um.
+channels and 6 um at each end give 375.60 um, which rounds up to 1,392 rows
+of 0.27 um, a core of 375.84 um and a die of 378 um.
 At 1.5:1 the die is 252 um wide. With 172.85 um of lane, a 9 um east strip
 and 1.08 um margins, the west strip is 68 um. It holds two columns of
 upright cache macros (16.72 um each) whose pins face one shared 18 um
@@ -567,13 +568,15 @@ The four lanes stand in one column against the east edge, ``u_lane0`` to
 the north, 6 um apart (at most 12 um), with no cells in the channels. The
 east strip holds a tap column and the 520 buffers of the interaction-list
 ports. In the west strip the data macros take the north and south ends of
-both columns, the west column mirrored and the east column in R0. The tag
-macro stands in the east column at the middle, beside the cache control.
+both columns, the west column mirrored and the east column in R0, between a
+20 um band for the APB registers along the north edge and a 24 um band for
+the request register along the south edge. The tag macro stands in the east
+column at the middle, beside the cache control.
 The response register sits at the middle of the west edge, with the
 unpacker and miss table east of it. The crossbar's registers run
 north-south in the spine, each lane's beside it. The request register sits
-in the south-west corner, and the APB slave under its pins at the north
-edge. The top routes on M1 to M7. M7 is vertical, so no top net crosses a
+in the south band at the south-west corner, and the APB slave in the north
+band under its pins. The top routes on M1 to M7. M7 is vertical, so no top net crosses a
 lane east-west, and M7 straps across the tile join the lanes' M6 supply
 pins.
 
@@ -609,6 +612,10 @@ port                            dir      budget    revision (ECO)
 ``il*_credit``                  in       500 ps    500 ps
 APB                             in, out  4 ns      4 ns
 =============================== ======== ========= ==========================
+
+The revision raises the response input delay alone. ``rsp_ready`` is an
+output of the response port, and the specification leaves its budget at
+500 ps in the revised chip floorplan.
 
 The response inputs go straight into flops at the pins, so the revision's
 680 ps leaves 570 ps less setup, clock skew and uncertainty for a few
