@@ -90,9 +90,13 @@ frozen check refuses as its own start, so its table starts from the base's
 final netlist and keeps the ports, netlist, clock tree and logic (4 of 4
 items). Its placement and pins are held by the revision's own checks.
 
-Not done here
--------------
+Sign-off and own checks
+-----------------------
 
-The clock comparison, the disturbance counts and the pin check of the
-revision, and its sign-off at both levels, are recorded with the
-revision's ``make signoff``.
+In *make signoff of both revisions, commits d57a2be and f3e2549* the
+revision's sign-off gave SIGNOFF OPEN at both levels, for the lane's listed
+outline goal alone. Its own checks passed: the clock arrivals moved by
+0.50 ps at most (slow) and 0.28 ps (fast) at the top and not at all in the
+lane, 66 of the top's 25,851 instances were moved (0.26%) and none added,
+removed or resized, with the 257 clock-tree cells unchanged, and every pin
+but the request bus equals the base.

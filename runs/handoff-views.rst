@@ -112,11 +112,48 @@ wrote their manifests.
 Not checked
 -----------
 
-The revision's own layout, pins and views, and every real sign-off report,
-were not read, because neither existed in this build. The GDS, netlists,
+In the first build the revision's own layout, pins and views, and every
+real sign-off report, were not read, because neither existed then; the
+second build below reads them. The GDS, netlists,
 SPEF and lane views are copies and were not read again, apart from the
 port reading and the one-off timing above. No typical-corner extraction
 exists, the timing models were not compared with the netlists' timing,
 and the model's treatment of the crossing exceptions was not checked. The
 lane chains' route through the top was traced once by hand in the routed
 top database, and is not a target.
+
+Second build, from the real revision
+------------------------------------
+
+``make handoff`` ran again as the last step of *make signoff of both
+revisions, commits d57a2be and f3e2549*, on the revision's own routed top
+and the sign-off reports of all four configurations. Both folders were
+complete, with no hand-made report in them: 30 files and about 400 MB each.
+The sign-off copies read::
+
+    sign-off wfe_lane: SIGNOFF OPEN, run on build/handoff/base/gds/wfe_lane.gds
+    sign-off wfe_top: SIGNOFF OPEN, run on build/handoff/base/gds/wfe_top.gds
+    sign-off wfe_lane_eco: SIGNOFF OPEN, run on build/handoff/eco/gds/wfe_lane.gds
+    sign-off wfe_top_eco: SIGNOFF OPEN, run on build/handoff/eco/gds/wfe_top.gds
+
+The port reading of the revision passed at both levels (954 pins at the
+top, 320 at the lane, in the RTL, the LEF, the three Liberty views and the
+netlist). Its sides::
+
+      wfe_top north edge (252.018 um): 110 pins on M5
+      wfe_top east edge (378.000 um): 520 pins on M4
+      wfe_top south edge (252.018 um): 66 pins on M5 66: req_data 64 (8.1-32.7); req_valid 1 (32.3-32.3); req_ready 1 (33.0-33.0)
+      wfe_top west edge (378.000 um): 258 pins on M4 258: rsp_data 256 (181.2-205.6); rsp_ready 1 (207.7-207.7); rsp_valid 1 (208.9-208.9)
+      wfe_top supply VDD (power): 24 shapes on M7
+      wfe_top supply VSS (ground): 24 shapes on M7
+    port reading of build/handoff/eco: PASS
+
+The revision's top LEF differs from the base's in the 66 request pins alone
+(132 lines). Its timing models differ from the base's too, and were not
+compared line by line. The
+clock latency in the revision's slow model runs from 123.3 ps (the lanes'
+clock pins) to 336.9 ps (the top's latest register), as in the base.
+
+The manifests name commit f3e2549 with ``-dirty``, because the sign-off's
+``--record`` had written ``runs/signoff.csv`` in the clone before the views
+were collected.

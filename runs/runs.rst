@@ -28,4 +28,6 @@ revision ECO, flow        top   GDS           +202.9   0        +12.2     --    
 hand-off views            both  hand-off      --       --       --        --                --  --         *Hand-off views, first build*
 make signoff, base        lane  sign-off      +88.0    0        +7.5      --                0   3,104      *make signoff of the base at commit d57a2be*
 make signoff, base        top   sign-off      +210.1   0        +11.4     --                0   2,747      *make signoff of the base at commit d57a2be*
+make signoff, revision    lane  sign-off      +88.0    0        +7.5      --                0   3,104      *make signoff of both revisions, commits d57a2be and f3e2549*
+make signoff, revision    top   sign-off      +210.1   0        +11.4     --                0   2,747      *make signoff of both revisions, commits d57a2be and f3e2549*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================
