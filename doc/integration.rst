@@ -8,15 +8,14 @@ the top's outline. The ports and registers are specified in *Rockrose-WFE
 tile: interface*, and the floorplan and budgets are derived in
 *Rockrose-WFE tile: implementation plan*. These notes give what chip
 integration reads from the built views. They cover two revisions. The base
-is the routed tile as built today. The revision (ECO) moves the request
-pins to the south edge and raises two port budgets. Its lanes are the
-base's, unchanged.
+is the routed tile of commit d57a2be. The revision (ECO) moves the request
+pins to the south edge and raises two port budgets. Its lanes are copies of
+the base's, unchanged.
 
 Each figure below names the view or run that it was read from. The views
 are those that ``make handoff`` writes to ``build/handoff/base/`` and
-``build/handoff/eco/``. Figures of the revision that could only come from
-its own routed layout are marked *not read*, because that layout did not
-exist when these notes were written.
+``build/handoff/eco/``, as built in *make signoff of both revisions,
+commits d57a2be and f3e2549*.
 
 Views
 -----
@@ -213,9 +212,12 @@ lane ``clk``, min / max 127.0 / 168.0 96.6 / 127.4  79.4 / 104.9
 ======================= ============= ============= =============
 
 At the largest tabulated input transition (about 304 ps) the top's
-``clk`` latency at slow is 290.3 / 348.9 ps. The base's models and the
-revision's are equal while both come from the same layout, and the
-revision's own were not read.
+``clk`` latency at slow is 290.3 / 348.9 ps. The revision's slow model
+gives the same range of latency (123.3 ps at the lanes' clock pins to
+336.9 ps at the latest register, from its latency report). Its clock tree
+is the base's, and the revision's clock arrivals are within 0.50 ps of the
+base at every flop and macro clock pin (*Revision for the revised chip
+floorplan*).
 
 Resets
 ------
@@ -286,11 +288,9 @@ because the abstract blocks M1 to M7.
 
 The specification's 3% static IR drop is shared as 1.5% for the top and
 1.5% for the lane, because their drops add (``ir_drop_pct`` in each
-level's sign-off limits). In *make signoff at commit fcb4504* the drop
-was 1.10% in the lane and 0.70% in the top. The top has since been
-re-floorplanned at 1.5:1, so its figure for the handed-off layout is the
-``ir_drop_pct`` of ``signoff/wfe_top.report.json`` in the hand-off folder,
-and it was not read for these notes. The drops were computed with the
+level's sign-off limits). In the sign-off of both revisions the worst
+rail dropped 1.10% in the lane and 0.61% in the top (VSS in both), 1.71%
+together. The drops were computed with the
 specification's macro powers of 6 mW for each 256x128 SRAM and 1.5 mW for
 each 32x46 SRAM, with ideal supplies at the level's own pins.
 
@@ -314,16 +314,18 @@ level's report is missing, when it judged another design, or when the
 GDS it judged is not the one handed off. A report of any verdict is
 handed on as it stands, and ``MANIFEST.rst`` lists each verdict.
 
-The design is not signed off while any row of ``signoff/pending`` stands,
-whatever the verdicts say. At this writing the list holds two rows, both
-of the lane's outline.
+Every level of both revisions gave SIGNOFF OPEN: the lane for its listed
+outline goal, the top because its ``levels`` check reads the lane's open
+run. The design is not signed off while any row of ``signoff/pending``
+stands, whatever the verdicts say. The list holds two rows, both of the
+lane's outline.
 
-=============================== =================================================================
-row                             miss
-=============================== =================================================================
-``lane_utilization``            28.3% starting utilization against 53%
-``wfe_lane:goals:die_area_um2`` 14,934.6 um2 against at most 8,300 um2
-=============================== =================================================================
+================================= =================================================================
+row                               miss
+================================= =================================================================
+``lane_utilization``              28.3% starting utilization against 53%
+``wfe_lane*:goals:die_area_um2``  14,934.6 um2 against at most 8,300 um2
+================================= =================================================================
 
 Both stand because the node buffer could not be turned R90 (*Lane floorplan
 trial* and its second attempt). The handed-off lane is the one that these
@@ -332,9 +334,7 @@ rows describe.
 Not read
 --------
 
-The revision's pin sides, layers, reference registers, timing models and
-IR drop were not read, because its routed top did not exist. Its hand-off
-was built only from a copy of the base layout, to prove the targets. No
-sign-off run of either revision was read for these notes. No separate
-typical-corner extraction exists, crosstalk was not analysed, and the
-timing model's handling of the clock crossings was not checked.
+No separate typical-corner extraction exists, crosstalk was not analysed,
+and the timing model's handling of the clock crossings was not checked.
+The revision's timing models were not compared with the base's line by
+line.
