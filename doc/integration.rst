@@ -47,7 +47,7 @@ coupling capacitances as extracted.
 
 The SDC files are written in ps and fF, the units of the kit's Liberty, and
 each starts with ``set_units -time ps -capacitance fF``. They need no
-helper script. The committed constraints compute each port budget's
+sign-off SDC script. The committed constraints compute each port budget's
 reference from the routed clock tree, and the written files give that
 reference as a plain ``-reference_pin`` (the register whose clock arrival
 lies nearest the mean, at every corner). They are meant for timing the tile

@@ -29,10 +29,10 @@ HANDOFF_RUNS_eco := $(LANE)_eco $(TOP)_eco
 
 handoff_copy = @mkdir -p $(@D) && cp $< $@
 
-# the constraints written for the chip must stand alone: no helper file, none of its procedures, nothing sourced
+# the constraints written for the chip must stand alone: no sign-off file, none of its procedures, nothing sourced
 # $(call sdc_standalone,FILE)
 sdc_standalone = ( if grep -nE '/opt/signoff|clock_arrival|at_mean_arrival|^[[:space:]]*source[[:space:]]' $(1); then \
-	echo "FAIL $(1) leans on the sign-off helper"; exit 1; fi; echo "PASS $(1) stands alone" )
+	echo "FAIL $(1) leans on the sign-off SDC script"; exit 1; fi; echo "PASS $(1) stands alone" )
 
 # the top's abstract and timing model, one corner a session, from the mode's constraints without the port drivers
 # $(call handoff_view,REVISION,CORNER)
@@ -99,7 +99,7 @@ $(HANDOFF)/$(1)/MANIFEST.rst: $$(HANDOFF_FILES_$(1)) handoff/port_reading.py han
 	        one corner a session, from the functional constraints without the port drivers. The SDC of each level and \
 	        mode is written by handoff/sdc.tcl from the routed database with its SPEF at the three corners, so that the \
 	        port budgets count from the register nearest the mean clock arrival. It is in ps and fF and needs no \
-	        helper script. The sign-off folder holds each run's report.json and a verdict summary made from it."
+	        sign-off SDC script. The sign-off folder holds each run's report.json and a verdict summary made from it."
 
 .PHONY: handoff-$(1)
 handoff-$(1): $(HANDOFF)/$(1)/MANIFEST.rst
@@ -141,7 +141,7 @@ bad-handoff-ports: $(HANDOFF_FILES_base)
 	@$(call changed,$(HANDOFF)/base/lef/$(TOP).lef,$(HANDOFF_BAD)/$(TOP).lef)
 	@$(PYTHON) handoff/port_reading.py $(HANDOFF)/base --replace lef/$(TOP).lef=$(HANDOFF_BAD)/$(TOP).lef; $(expect_failure)
 
-# the committed constraints source the helper, so they are the bad input
+# the committed constraints source the sign-off SDC script, so they are the bad input
 bad-handoff-sdc:
 	@$(call sdc_standalone,$(SDC_$(TOP))); $(expect_failure)
 

@@ -1,6 +1,6 @@
 set_thread_count $::env(THREADS)
 
-# every corner, so that the helper takes the register nearest the mean clock arrival at all of them
+# every corner, so that the sign-off SDC script takes the register nearest the mean clock arrival at all of them
 set corners {slow typical fast}
 define_corners {*}$corners
 foreach corner $corners {
@@ -10,7 +10,7 @@ foreach corner $corners {
 }
 read_db $::env(STAGE_INPUT)
 
-# The routed wires come before the constraints, so that the helper's reference registers are chosen on them.
+# The routed wires come before the constraints, so that the sign-off SDC script's reference registers are chosen on them.
 # Read in setup.tcl's order, without wires, the top's clk reference lay 1.7 ps from the mean.
 foreach corner $corners {
     read_spef -corner $corner $::env(HANDOFF_SPEF)

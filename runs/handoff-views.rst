@@ -66,7 +66,7 @@ Constraints for the chip
 ------------------------
 
 The first SDC session sourced ``flow/common/setup.tcl``, which reads the
-constraints before the parasitics. The helper then chose its reference
+constraints before the parasitics. The sign-off SDC script then chose its reference
 registers without wires. Measured with the SPEF at the three corners, the
 chosen ``clk`` register lay 1.75 ps early at slow. ``handoff/sdc.tcl`` now
 loads the three corners and the SPEF first.
@@ -83,11 +83,11 @@ clock           reference, constraints first                reference, SPEF firs
 (slow / typical / fast; the mean ``clk`` arrival is 322.26, 241.59 and
 196.23 ps, and the mean ``pclk`` arrival 54.74, 40.57 and 32.46 ps.)
 
-Every written SDC passed the helper check, and ``make bad-handoff-sdc``
+Every written SDC passed the stand-alone check, and ``make bad-handoff-sdc``
 failed the committed ``constraints/wfe_top.sdc`` on its ``source
 /opt/signoff/sdc.tcl`` and ``at_mean_arrival`` lines. As a one-off, each
 written file was also read by OpenSTA's ``sta`` with the hand-off's
-netlist, slow SPEF and slow Liberty and no helper loaded. It took the
+netlist, slow SPEF and slow Liberty and no sign-off SDC script loaded. It took the
 units as ps and fF and gave:
 
 ================== ============ =========== ===============================

@@ -148,7 +148,7 @@ disturbance counts, pins), its flat timing, and builds the hand-off views of
 both revisions (`make handoff`) in `build/handoff/base/` and
 `build/handoff/eco/`: GDS of the top (lanes merged) and of the lane, final
 netlists, SPEF per corner, the top's and the lane's LEF and Liberty (slow,
-typical, fast), SDC by mode that needs no helper script, the sign-off
+typical, fast), SDC by mode that needs no sign-off SDC script, the sign-off
 reports and a manifest. Nothing built is committed. `make run-pictures`
 draws the pictures above from the final DEFs.
 
