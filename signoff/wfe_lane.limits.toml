@@ -13,6 +13,9 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram_32x46 = 1.5
+# a node buffer bank: the specification's 6 mW (32,768 bits) and 1.5 mW (1,472 bits) fit 1.29 mW a macro
+# and 0.144 uW a bit, which gives 3.64 mW for 16,384 bits; 4 mW is taken
+macro_mw.fakeram_256x64 = 4.0
 
 [timing]
 max_delay_ns = 1.25
@@ -35,7 +38,7 @@ max = 7
 
 # outline at RTL freeze: a 2:1 lane at 53% starting utilization
 # the frozen RTL places 2,535 um2 of cells and 1,541 um2 of macros at the floorplan,
-# so 53% +- 1% gives a core of 7,690 to 7,840 um2 (about 125 x 62.5 um) and a die of at most 8,300 um2
+# so 53% +- 1% gives a core of 7,548 to 7,838 um2 (about 123 x 62 to 125 x 63 um) and a die of at most 8,300 um2
 [[goal]]
 figure = "die_area_um2"
 max = 8300
