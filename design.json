@@ -4,6 +4,7 @@
     "rtl/lane/lane_pkg.sv",
     "rtl/common/wfe_clock_gate.sv",
     "rtl/common/wfe_sram_256x128.sv",
+    "rtl/common/wfe_sram_256x128_banks.sv",
     "rtl/common/wfe_sram_32x46.sv",
     "rtl/common/wfe_sync2.sv",
     "rtl/lane/lane_ctrl.sv",
@@ -58,6 +59,7 @@
     "files": [
       "tb/models/ICGx2_ASAP7_75t_L.v",
       "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram_256x64.v",
       "tb/models/fakeram_32x46.v",
       "tb/wfe_tb_pkg.sv",
       "tb/wfe_top_tb.sv"
@@ -86,6 +88,7 @@
   "model": "model/wfe_ref.py",
   "macros": [
     "fakeram_256x128",
+    "fakeram_256x64",
     "fakeram_32x46",
     "wfe_lane"
   ],

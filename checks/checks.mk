@@ -17,7 +17,7 @@ SCAN_TOP_NETLIST ?= $(BUILD)/$(TOP)/3_4_detail.v
 XPROP_LANE_RTL ?= $(LANE_RTL)
 XPROP_TOP_RTL ?= $(TOP_RTL)
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
-TB_MACRO_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram_32x46.v
+TB_MACRO_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeram_32x46.v
 
 # $(call layout_check,SCRIPT,LOG,ENVIRONMENT): the shell's status is the check's
 layout_check = ( $(3) $(call layout,$(1),$(2)) ) > /dev/null; status=$$?; \

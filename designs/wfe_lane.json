@@ -3,7 +3,7 @@
   "files": [
     "rtl/lane/lane_pkg.sv",
     "rtl/common/wfe_clock_gate.sv",
-    "rtl/common/wfe_sram_256x128.sv",
+    "rtl/common/wfe_sram_256x128_banks.sv",
     "rtl/common/wfe_sram_32x46.sv",
     "rtl/common/wfe_sync2.sv",
     "rtl/lane/lane_ctrl.sv",
@@ -33,6 +33,7 @@
   "bench": {
     "top": "wfe_top_tb",
     "files": [
+      "rtl/common/wfe_sram_256x128.sv",
       "rtl/top/top_apb.sv",
       "rtl/top/top_cache.sv",
       "rtl/top/top_csr.sv",
@@ -46,6 +47,7 @@
       "rtl/top/wfe_top.sv",
       "tb/models/ICGx2_ASAP7_75t_L.v",
       "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram_256x64.v",
       "tb/models/fakeram_32x46.v",
       "tb/wfe_tb_pkg.sv",
       "tb/wfe_top_tb.sv"
@@ -74,7 +76,7 @@
   "spec": "doc/plan.rst",
   "model": "model/wfe_ref.py",
   "macros": [
-    "fakeram_256x128",
+    "fakeram_256x64",
     "fakeram_32x46"
   ],
   "platform": "asap7",

@@ -70,7 +70,7 @@ reason = "bits 127:122 of an interaction-list entry are zero by its format (plan
 # lane-level bench: drives wfe_lane's own ports (tb/README.rst, Lane testbench)
 [[extra_bench]]
 top = "wfe_lane_tb"
-files = ["tb/models/ICGx2_ASAP7_75t_L.v", "tb/models/fakeram_256x128.v", "tb/models/fakeram_32x46.v",
+files = ["tb/models/ICGx2_ASAP7_75t_L.v", "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/models/fakeram_32x46.v",
          "tb/wfe_tb_pkg.sv", "tb/wfe_lane_tb.sv"]
 plusargs = ["+test=walk", "+test=pairs", "+test=edges", "+test=tags", "+test=wide", "+test=overflow",
             "+test=collide", "+test=reset", "+test=credits", "+test=invalidate"]

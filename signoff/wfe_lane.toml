@@ -7,7 +7,7 @@ def = "build/wfe_lane/6_final.def"
 gds = "build/wfe_lane/6_final.gds"
 
 [[macro]]
-name = "fakeram_256x128"
+name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_32x46"

@@ -11,6 +11,9 @@ gds = "build/wfe_top/6_final.gds"
 name = "fakeram_256x128"
 
 [[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
 name = "fakeram_32x46"
 
 [[macro]]

@@ -12,6 +12,9 @@ gds = "build/eco/wfe_top/6_final.gds"
 name = "fakeram_256x128"
 
 [[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
 name = "fakeram_32x46"
 
 [[macro]]

@@ -1,6 +1,7 @@
 rtl/lane/lane_pkg.sv
 rtl/common/wfe_clock_gate.sv
 rtl/common/wfe_sram_256x128.sv
+rtl/common/wfe_sram_256x128_banks.sv
 rtl/common/wfe_sram_32x46.sv
 rtl/common/wfe_sync2.sv
 rtl/lane/lane_ctrl.sv
@@ -26,6 +27,7 @@ rtl/top/top_xbar.sv
 rtl/top/wfe_top.sv
 tb/models/ICGx2_ASAP7_75t_L.v
 tb/models/fakeram_256x128.v
+tb/models/fakeram_256x64.v
 tb/models/fakeram_32x46.v
 tb/wfe_tb_pkg.sv
 tb/wfe_top_tb.sv

@@ -35,7 +35,7 @@ module lane_nodebuf (
   wire         copy_clk;
 
   // a fill write takes the port from the walker
-  wfe_sram_256x128 u_buffer (
+  wfe_sram_256x128_banks u_buffer (
     .clk        (clk),
     .enable     (record_write | read_enable),
     .write      (record_write),
