@@ -456,23 +456,51 @@ proc pin_face {macro} {
     list $face $toward
 }
 
+# two pin faces look into one channel when they face each other across at most the setting bank_channel
+proc shared_channel {macro face others} {
+    lassign [box_list [$macro getBBox]] x0 y0 x1 y1
+    foreach other $others {
+        if {$other eq $macro} continue
+        lassign [box_list [$other getBBox]] ox0 oy0 ox1 oy1
+        if {$oy0 >= $y1 || $oy1 <= $y0} continue
+        lassign [pin_face $other] other_face
+        set limit [expr {[setting bank_channel] * $::dbu + 1}]
+        if {$face eq "east" && $other_face eq "west" && $ox0 >= $x1 && $ox0 - $x1 <= $limit} {
+            return 1
+        }
+        if {$face eq "west" && $other_face eq "east" && $x0 >= $ox1 && $x0 - $ox1 <= $limit} {
+            return 1
+        }
+    }
+    return 0
+}
+
 check_item ${short}_macro_orientation {
     set faults {}
     set notes {}
+    set banks [by_name [lmap macro $macros {expr {[[$macro getMaster] getName] eq "fakeram_256x64" ? $macro : [continue]}}]]
+    if {$level eq "wfe_lane" && [llength $banks] != [llength [setting bank_orientations]]} {
+        lappend faults "[llength $banks] node buffer banks, setting bank_orientations {[setting bank_orientations]}"
+    }
     foreach macro [by_name $macros] {
         set master [$macro getMaster]
         set orientation [$macro getOrient]
         if {$orientation ni [allowed_orientations $master]} {
             lappend faults "[$macro getName] $orientation, which its view does not allow"
         }
-        if {$level eq "wfe_lane" && [$master getName] eq "fakeram_256x128"} {
-            set wanted [setting node_buffer_orientation]
+        set index [lsearch -exact $banks $macro]
+        if {$level eq "wfe_lane" && $index >= 0} {
+            set wanted [lindex [setting bank_orientations] $index]
             if {$orientation ne $wanted} {
-                lappend faults "[$macro getName] $orientation, setting node_buffer_orientation $wanted"
+                lappend faults "[$macro getName] $orientation, setting bank_orientations $wanted"
             }
         }
-        if {[$master getName] eq "fakeram_256x128"} {
+        if {[$master getName] in {fakeram_256x128 fakeram_256x64}} {
             lassign [pin_face $macro] face toward
+            if {!$toward && $index >= 0 && [shared_channel $macro $face $banks]} {
+                lappend notes "[$macro getName] $orientation pins $face into the banks' channel"
+                continue
+            }
             lappend notes "[$macro getName] $orientation pins $face"
             if {!$toward} {
                 lappend faults "[$macro getName] pins face $face, away from their logic"

@@ -1,12 +1,14 @@
-# outline: 2:1 at the node buffer's height, which sets the utilization
+# outline: 2:1 at the starting utilization
+set utilization 53.0
 set aspect 2.0
 set core_margin 1.08
 set macro_halo 2.0
 set row_halo_y 2.0
 
-# the node buffer stands upright at the west edge with its pins facing east; turned R90 along the north edge,
-# its pins could only be reached from M5 through vias that short to its own M4 obstruction
-set node_buffer_orientation MY
+# node buffer banks: both upright, the first against the west edge with its pins facing east, the second across
+# a pin channel with its pins facing west, so that address, enables and clock cross the channel
+set bank_orientations {MY R0}
+set bank_channel 10.0
 
 # rows, taps and layers
 set site_name asap7sc7p5t

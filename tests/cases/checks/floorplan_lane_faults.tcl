@@ -12,13 +12,13 @@ proc first_of {pattern} {
     error "no instance of $pattern"
 }
 
-# node buffer upright with its pins against the west edge of the die
-set node_buffer [first_of fakeram_256x128]
-set corner [list [[$node_buffer getBBox] xMin] [[$node_buffer getBBox] yMin]]
-$node_buffer setPlacementStatus PLACED
-$node_buffer setOrient R0
-$node_buffer setLocation {*}$corner
-puts "fault: [$node_buffer getName] turned to R0"
+# the west node buffer bank turned with its pins against the west edge of the die
+set bank [first_of fakeram_256x64]
+set corner [list [[$bank getBBox] xMin] [[$bank getBBox] yMin]]
+$bank setPlacementStatus PLACED
+$bank setOrient [expr {[$bank getOrient] eq "R0" ? "MY" : "R0"}]
+$bank setLocation {*}$corner
+puts "fault: [$bank getName] turned to [$bank getOrient]"
 
 # an interaction-list pin on the west edge
 place_pin -pin_name il_valid -layer M6 -location [list 0 [expr {0.2 * [[$block getDieArea] yMax] / $dbu}]] -force_to_die_boundary
