@@ -7,7 +7,8 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
 
-# the lane column sets the height, the west strip, a lane and the east strip the width
+# the taller of the lane column and the east cache column sets the height; the west strip, a lane and the
+# east strip set the width
 set lanes [instances_of wfe_lane]
 if {[llength $lanes] != 4} {
     error "expected four lanes, found [llength $lanes]"
@@ -15,8 +16,10 @@ if {[llength $lanes] != 4} {
 set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
-set column_height [expr {4 * $lane_height + 3 * $lane_channel + 2 * $column_ends}]
-set core_height [expr {ceil($column_height / $row_height) * $row_height}]
+set lane_column [expr {4 * $lane_height + 3 * $lane_channel + 2 * $column_ends}]
+set cache_master [[lindex [instances_of fakeram_256x128] 0] getMaster]
+set cache_column [expr {$apb_band + $request_band + 3 * [microns [$cache_master getHeight]] + 2 * $macro_gap}]
+set core_height [expr {ceil(max($lane_column, $cache_column) / $row_height) * $row_height}]
 set core_width [expr {ceil(($west_strip + $lane_width + $east_strip) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -17,12 +17,13 @@ proc report_macro {macro} {
         [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
-# lanes: one column against the east strip, u_lane0 to the north
+# lanes: one column against the east strip, u_lane0 to the north, the spare height at both ends
 set lanes [by_name [instances_of wfe_lane]]
 set lane_width [microns [[[lindex $lanes 0] getMaster] getWidth]]
 set lane_height [microns [[[lindex $lanes 0] getMaster] getHeight]]
 set lane_x [expr {$core_urx - $east_strip - $lane_width}]
-set lane_y [expr {$core_ury - $column_ends - $lane_height}]
+set column_end [expr {($core_ury - $core_lly - 4 * $lane_height - 3 * $lane_channel) / 2}]
+set lane_y [expr {$core_ury - $column_end - $lane_height}]
 foreach lane $lanes {
     place_macro -macro_name [$lane getName] -location [list $lane_x $lane_y] -orientation R0
     report_macro $lane
@@ -48,7 +49,7 @@ set macro_width [microns [[[lindex $data 0] getMaster] getWidth]]
 set macro_height [microns [[[lindex $data 0] getMaster] getHeight]]
 set north_y [expr {$core_ury - $apb_band - $macro_height}]
 set south_y [expr {$core_lly + $request_band}]
-set middle_y [expr {($core_lly + $core_ury - $macro_height) / 2}]
+set middle_y [expr {($south_y + $north_y) / 2}]
 set east_column_x [expr {$core_llx + $macro_width + $macro_channel}]
 set placements [list \
     [lindex $data 0] $core_llx $north_y MY \

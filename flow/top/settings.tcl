@@ -3,18 +3,20 @@
 set west_strip 68.0
 set east_strip 9.0
 set lane_channel 6.0
+# least spare height at each end of the lane column, and the gaps in the east cache column
 set column_ends 6.0
+set macro_gap 6.0
 set core_margin 1.08
 set macro_halo 2.0
 # rows stop 3 um from a macro above or below, so the 6 um channels between lanes keep none
 set row_halo_y 3.0
 
-# the cache macros stand upright like the lane's node buffer; pins need a channel that rows with taps fit in
+# the cache macros stand upright like the lane's node buffer banks; pins need a channel that rows with taps fit in
 set macro_channel 18.0
 set apb_band 20.0
 set request_band 24.0
 set tag_macro_pattern *tag*
-# the tag macro stands between the north and south groups, at the middle of the east column
+# the tag macro stands at the middle of the east column, between the north and south data macros
 
 # rows, taps and layers
 set site_name asap7sc7p5t
