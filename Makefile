@@ -47,23 +47,25 @@ ci-layout:
 
 # every level from the RTL to GDS, the whole sign-off at each level, then the own checks; a failing level stops nothing
 # the revision follows the base, from the base's routed databases
+# A step that fails leaves a mark and the next one still runs. Each recursive make has a line of its own, because
+# make -n runs such lines, and a sign-off command beside one would run too.
 SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: signoff-base signoff-revision
 signoff:
-	status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-revision || status=1; \
-	test $$status -eq 0
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/signoff.failed
+	$(MAKE) signoff-base || touch $(SIGNOFF_OUT)/signoff.failed
+	$(MAKE) signoff-revision || touch $(SIGNOFF_OUT)/signoff.failed
+	test ! -e $(SIGNOFF_OUT)/signoff.failed
 signoff-base: lane-gds lane-views top-gds run-pictures
-	status=0; \
-	$(SIGNOFF) run signoff/wfe_lane.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_lane || status=1; \
-	$(SIGNOFF) run signoff/wfe_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_top || status=1; \
-	$(MAKE) checks checks-final || status=1; \
-	test $$status -eq 0
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/base.failed
+	$(SIGNOFF) run signoff/wfe_lane.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_lane || touch $(SIGNOFF_OUT)/base.failed
+	$(SIGNOFF) run signoff/wfe_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_top || touch $(SIGNOFF_OUT)/base.failed
+	$(MAKE) checks checks-final || touch $(SIGNOFF_OUT)/base.failed
+	test ! -e $(SIGNOFF_OUT)/base.failed
 signoff-revision: eco runs/wfe_top_eco_layout.png
-	status=0; \
-	$(SIGNOFF) run signoff/wfe_lane_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_lane_eco || status=1; \
-	$(SIGNOFF) run signoff/wfe_top_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_top_eco || status=1; \
-	$(MAKE) checks-revision check-flat-timing-revision || status=1; \
-	$(MAKE) handoff || status=1; \
-	test $$status -eq 0
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/revision.failed
+	$(SIGNOFF) run signoff/wfe_lane_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_lane_eco || touch $(SIGNOFF_OUT)/revision.failed
+	$(SIGNOFF) run signoff/wfe_top_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_top_eco || touch $(SIGNOFF_OUT)/revision.failed
+	$(MAKE) checks-revision check-flat-timing-revision || touch $(SIGNOFF_OUT)/revision.failed
+	$(MAKE) handoff || touch $(SIGNOFF_OUT)/revision.failed
+	test ! -e $(SIGNOFF_OUT)/revision.failed
