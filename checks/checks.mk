@@ -197,14 +197,19 @@ flat_timing_check = mkdir -p $(1) && rm -f $(1)/*.log $(1)/*.rpt && pids=""; \
 	if [ $$status -eq 0 ]; then echo "flat timing of $(subst :,_,$(4)): PASS"; else echo "flat timing of $(subst :,_,$(4)): FAIL"; fi; \
 	test $$status -eq 0
 
-.PHONY: checks-final check-flat-timing bad-inputs-final bad-flat-timing-spef bad-flat-timing-latency
-checks-final: check-flat-timing
+.PHONY: checks-final check-flat-timing check-scan-shift-final bad-inputs-final bad-flat-timing-spef bad-flat-timing-latency
+checks-final: check-flat-timing check-scan-shift-final
 bad-inputs-final: bad-flat-timing-spef bad-flat-timing-latency
 check-flat-timing bad-flat-timing-spef bad-flat-timing-latency: private THREADS = $(FLAT_THREADS)
 check-flat-timing bad-flat-timing-spef bad-flat-timing-latency: private PNR := timeout --verbose -k 30 $(FLAT_TIMEOUT_S) $(PNR)
 
 check-flat-timing:
 	@$(call flat_timing_check,$(FLAT_BUILD),$(FLAT_LANE_SPEF),$(FLAT_SDC_func),$(FLAT_SESSIONS))
+
+# the clock tree stage orders the chains anew, so they are shifted again through the final netlists
+check-scan-shift-final:
+	@$(MAKE) --no-print-directory check-scan-shift-lane check-scan-shift-top \
+	    SCAN_LANE_NETLIST=$(BUILD)/$(LANE)/6_final.v SCAN_TOP_NETLIST=$(BUILD)/$(TOP)/6_final.v
 
 bad-flat-timing-spef:
 	@mkdir -p $(BAD)/flat

@@ -100,16 +100,18 @@ foreach iterm $detached {
 global_connect
 detailed_placement
 
+# port budgets count from the tree's mean arrival, so the constraints are read again over the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# the chain order reads the clock arrivals at the leaves
+estimate_parasitics -placement
 set chain_count 0
 foreach {domain count} $chains {
     incr chain_count $count
 }
 reorder_chains $chain_count
-
-# port budgets count from the tree's mean arrival, so the constraints are read again over the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 report_clock_skew > $build/reports/$stage.skew.rpt

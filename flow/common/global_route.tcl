@@ -16,7 +16,10 @@ if {$broken > 0} {
     repair_design
 }
 repair_timing -setup
+# the kit's hold buffers give more delay a cell than plain buffers, so the hold repair alone may use them
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/$stage.congestion.rpt

@@ -1,6 +1,7 @@
 # The chains were stitched by location before the tree existed, so about two hops in three joined registers on
 # different leaf nets, and at the fast corner most of those missed hold. After the tree each chain keeps its
-# registers and its last register, and is put in order again leaf net by leaf net, so that few hops join two leaves.
+# registers and its last register, and is put in order again leaf net by leaf net along the tree, so that few hops
+# join two leaves and those that do join near leaves.
 
 proc buffer_output {inst} {
     foreach iterm [$inst getITerms] {
@@ -93,32 +94,110 @@ proc location {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# leaves in the order of their mean place on the old chain, registers of a leaf by nearest neighbour
+# the net that feeds a clock net through a buffer or a clock gate, or NULL at the root
+proc clock_input {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [[$inst findITerm CLK] getNet]
+        }
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            return [[$inst findITerm A] getNet]
+        }
+    }
+    return NULL
+}
+
+# mean clock arrival at a register over the corners, midway between early and late
+proc clock_arrival {flop} {
+    set pin [get_pins [$flop getName]/CLK]
+    set times {}
+    foreach scene [sta::scenes] {
+        with_output_to_variable text [list report_arrival -scene [$scene name] -digits 3 $pin]
+        if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            lappend times [expr {($early + $late) / 2}]
+        }
+    }
+    if {![llength $times]} {
+        error "no clock arrival at [$flop getName]/CLK"
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# the clock nets from a register's leaf up to the root, as keys of the tree below
+proc branch_keys {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    set keys [list "flops [$net getName]"]
+    while {$net ne "NULL"} {
+        lappend keys "net [$net getName]"
+        set net [clock_input $net]
+    }
+    return $keys
+}
+
+# Hold on a hop between leaves loses the derates of the clock path below their common buffer, so the leaves follow
+# the tree depth first, and siblings go latest first so that no hop captures later than it launches. The first and
+# the last register keep their places beside the scan ports, so their branches come first and last.
 proc leaf_order {flops} {
+    set first [lindex $flops 0]
     set last [lindex $flops end]
     set groups {}
-    set positions {}
-    set position 0
     foreach flop $flops {
         dict lappend groups [leaf_of $flop] $flop
-        dict lappend positions [leaf_of $flop] $position
-        incr position
     }
-    set keys {}
-    dict for {leaf places} $positions {
-        set mean [expr {[tcl::mathop::+ {*}$places] / double([llength $places])}]
-        if {$leaf eq [leaf_of $last]} {
-            set mean Inf
+
+    set children {}
+    set arrivals {}
+    set roots {}
+    dict for {leaf members} $groups {
+        set time [clock_arrival [lindex $members 0]]
+        set keys [branch_keys [lindex $members 0]]
+        foreach key $keys parent [lrange $keys 1 end] {
+            dict lappend arrivals $key $time
+            if {$parent eq ""} {
+                if {$key ni $roots} {
+                    lappend roots $key
+                }
+            } elseif {![dict exists $children $parent] || $key ni [dict get $children $parent]} {
+                dict lappend children $parent $key
+            }
         }
-        lappend keys [list $leaf $mean]
     }
-    set order {}
-    set previous [lindex $flops 0]
-    foreach key [lsort -real -index 1 $keys] {
-        set left [dict get $groups [lindex $key 0]]
-        if {[lindex $key 0] eq [leaf_of $last]} {
-            set left [lsearch -all -inline -not -exact $left $last]
+    set opening_keys [branch_keys $first]
+    set closing_keys [branch_keys $last]
+
+    set leaves {}
+    set pending $roots
+    while {[llength $pending]} {
+        set pending [lassign $pending key]
+        lassign $key kind name
+        if {$kind eq "flops"} {
+            lappend leaves $name
+            continue
         }
+        set ranked {}
+        foreach child [dict get $children $key] {
+            set times [dict get $arrivals $child]
+            if {$child in $opening_keys} {
+                set mean Inf
+            } elseif {$child in $closing_keys} {
+                set mean -Inf
+            } else {
+                set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+            }
+            lappend ranked [list $child $mean]
+        }
+        set pending [concat [lmap item [lsort -real -decreasing -index 1 $ranked] {lindex $item 0}] $pending]
+    }
+
+    # registers of a leaf by nearest neighbour
+    set order [list $first]
+    set previous $first
+    foreach leaf $leaves {
+        set left [lsearch -all -inline -not -exact [dict get $groups $leaf] $first]
+        set left [lsearch -all -inline -not -exact $left $last]
         while {[llength $left]} {
             set best 0
             set best_distance Inf
@@ -135,6 +214,9 @@ proc leaf_order {flops} {
         }
     }
     lappend order $last
+    if {[llength $order] != [llength $flops]} {
+        error "chain order holds [llength $order] of [llength $flops] registers"
+    }
     return $order
 }
 
