@@ -11,7 +11,7 @@ proc by_name {insts} {
     lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts
 }
 
-# node buffer banks at the west edge, at mid-height so that the channel opens north and south
+# node buffer banks near the west edge, at mid-height so that the channel opens north and south
 set banks [by_name [instances_of fakeram_256x64]]
 if {[llength $banks] != [llength $bank_orientations]} {
     error "expected [llength $bank_orientations] node buffer banks, found [llength $banks]"
@@ -19,7 +19,7 @@ if {[llength $banks] != [llength $bank_orientations]} {
 set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
 set bank_y [expr {($core_lly + $core_ury - $bank_height) / 2}]
 set bank_y [expr {$core_lly + round(($bank_y - $core_lly) / $row_height) * $row_height}]
-set bank_x $core_llx
+set bank_x [expr {$core_llx + $bank_west_gap}]
 foreach bank $banks orientation $bank_orientations {
     place_macro -macro_name [$bank getName] -location [list $bank_x $bank_y] -orientation $orientation
     set bank_x [expr {[microns [[$bank getBBox] xMax]] + $bank_channel}]

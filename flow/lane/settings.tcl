@@ -9,6 +9,8 @@ set row_halo_y 2.0
 # a pin channel with its pins facing west, so that address, enables and clock cross the channel
 set bank_orientations {MY R0}
 set bank_channel 10.0
+# rows west of the banks hold the port buffers of the west pins that the banks would otherwise push north
+set bank_west_gap 4.0
 
 # rows, taps and layers
 set site_name asap7sc7p5t
