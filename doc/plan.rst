@@ -7,9 +7,10 @@ its force pipelines. It fetches tree nodes from a remote memory through a
 network stop, caches them, and runs four walk lanes in parallel. One tile
 feeds one force-pipeline cluster, and a chip carries 16 tiles.
 
-The tile is built in ASAP7 at 800 MHz. It contains about 119,000 placed
-cells and 17 SRAM macros, as four hardened lanes (``wfe_lane``) under a
-shared top (``wfe_top``). The ports, registers and the outcome of every
+The tile is built in ASAP7 at 800 MHz, as four hardened lanes
+(``wfe_lane``) under a shared top (``wfe_top``). The specification
+estimates about 119,000 placed cells and 17 SRAM macros, and the measured
+figures are given under Levels. The ports, registers and the outcome of every
 collision are specified in the integration document *Rockrose-WFE tile:
 interface*. This document gives the formats, the pipelines, the clocks,
 resets and floorplan, and the derived sizes and margins.
@@ -21,18 +22,19 @@ Levels
 level        module       instances             cells        cells        macros
                                                 (estimate)   (measured)
 ============ ============ ===================== ============ ============ ===========================
-lane         ``wfe_lane`` ``u_lane0`` (north)   26,000       15,330       1 ``fakeram_256x128``,
+lane         ``wfe_lane`` ``u_lane0`` (north)   26,000       15,340       2 ``fakeram_256x64``,
                           to ``u_lane3``                                  2 ``fakeram_32x46``
 top          ``wfe_top``  one                   15,000 own   12,441 own   5 ``fakeram_256x128``
-tile                                            119,000      73,761
+tile                                            119,000      73,801       21 (estimate 17)
 ============ ============ ===================== ============ ============ ===========================
 
-The measured counts are the synthesized netlists' cells at the frozen RTL
-(runs: *make signoff at commit fcb4504*). They lie below the estimates
-because each opening-test unit builds its three squares from symmetric
-partial products, and because the stacks, valid bits and queues came out
-smaller than planned (runs: *Sizing: opening-test units per lane*). No
-logic was added to reach an estimate.
+The measured counts are the synthesized netlists' cells at the frozen RTL,
+as the sign-off counts them. They lie below the estimates because each
+opening-test unit builds its three squares from symmetric partial products,
+and because the stacks, valid bits and queues came out smaller than planned
+(runs: *Sizing: opening-test units per lane*). No logic was added to reach
+an estimate. The lane holds its node buffer in two banks rather than one
+macro, so the tile has four macros more than the estimate (see Floorplan).
 
 The lane is instantiated four times with no parameter override, so the
 unique logic is one lane and the top. The sizing parameter is
@@ -43,7 +45,7 @@ opening-test array.
 Data flows from west to east. Response flits enter at the top's west edge,
 are unpacked and cached in the top's west strip, cross to a lane through
 the crossbar, and leave as interaction-list entries at the lane's east
-edge, which lies against the top's east edge.
+edge, which faces the top's east edge across a 9 um strip of port buffers.
 
 Formats
 -------
@@ -337,7 +339,7 @@ cycle place            work
 2     top              first record unpacked; waiting slots of its entry read and the
                        entry closed to merging, in the same cycle
 3     top spine        crossbar register beside the lane
-4     lane west edge   fill register
+4     lane, by banks   fill register, beside the banks' write-data pins
 5-9   lane             stages H, S, C0, C1 and M
 10    lane east edge   interaction-list output register (queue bypassed when it is
                        empty and a credit is held)
@@ -530,70 +532,102 @@ Floorplan
 Lane
 ~~~~
 
-The lane's outline follows from the frozen RTL's measured figures. At the
-floorplan its cells take 2,535 um\ :sup:`2` and its three macros
-1,541 um\ :sup:`2`, so 53% starting utilization asks for a core of
-7,690 to 7,840 um\ :sup:`2`. At 2:1 that is about 125 x 62 um, and the
-specification's limits set a die of at most 8,300 um\ :sup:`2`. The node
-buffer (16.72 x 84 um upright, pins on one long edge on M4) is taller than
-that core. Turned R90 (84 x 16.72 um) it would fit along the north edge, but
-its pins then face a layer that runs parallel to them. The kit's M4 is
-right-way and rectangles only, and no kit via fits inside the 24 nm pins,
-so both R90 trials left hundreds of router violations against the node
-buffer's own M4 obstruction and rails (runs: *Lane floorplan trial: node
-buffer turned R90* and its second attempt).
+The lane is 2:1, wider east-west, at 53% starting utilization. At the
+floorplan its cells take 2,536 um\ :sup:`2` and its four macros
+1,541 um\ :sup:`2`, so the core is 124.96 x 61.56 um (7,692 um\ :sup:`2`,
+228 rows) and the die 127.12 x 63.72 um (8,100 um\ :sup:`2`, under the
+8,300 um\ :sup:`2` outline goal of the lane's sign-off limits). The
+floorplan derives both from the netlist's area and the settings
+``utilization`` and ``aspect``.
 
-The lane therefore stays 2:1 at the upright node buffer's height: a die of
-172.85 x 86.40 um (14,934.6 um\ :sup:`2`) at 28.3% starting utilization.
-Both figures stand in the pending list. The node buffer stands at the west
-edge with its pins facing east. The stacks sit beside the walker at the
-middle of the test array, which is two rows of four units with their member
+The node buffer holds its 256 records of 128 bits in two
+``fakeram_256x64`` banks (16.72 x 42 um), written and read together, one
+64-bit half of each record in each bank. ``u_bank_low`` holds bits 63:0
+(center and mass) and ``u_bank_high`` bits 127:64 (threshold, first child,
+child count, level, leaf and tag). Both share the address, chip enable and
+write enable, and the kit's macros have no write mask, so a record is always
+written whole and read in one cycle. The clock-to-output of a bank is that
+of the 256x128 macro (218 ps), so the visit loop and the response path keep
+their cycles. A single ``fakeram_256x128`` is 84 um tall upright, taller
+than a 2:1 core at 53%. Turned R90 it would fit
+along the north edge, but its pins then lie along a face parallel to the
+kit's M4, which is right-way and rectangles only, and no kit via fits
+inside the 24 nm pins. Both R90 trials left hundreds of router violations
+against that macro's own M4 obstruction and rails (runs: *Lane floorplan
+trial: node buffer turned R90* and its second attempt), so release 1.0 kept
+the upright macro in a 172.85 x 86.40 um die at 28.3%. The banks stand
+upright, so their pins are reached as the upright macro's were. The lane
+then has four macros and the tile 21, against the specification's estimate
+of three a lane and 17 in all.
+
+Each bank has every signal pin on M4 along one 42 um edge. The banks stand
+at the west edge at mid-height, where records come in. ``u_bank_high`` is
+mirrored (MY) against the west edge with its pins facing east, and
+``u_bank_low`` stands in R0 across a 10 um channel with its pins facing
+west, so both pin faces look into the one channel. The address, enables and
+clock of both banks cross it. Its 6 um of rows between the halos hold the
+address multiplexer (fill index or walker address) and the enables, and
+take their supply from the M5 strap pair that falls in the channel (straps
+every 5.4 um). The fill register sits in the channel and in the rows north
+and south of the banks. The data leave the channel on M3 and M5 at its
+north and south ends and on M6 over the banks, which block M1 to M4 alone.
+The lane's west pins are on M6, so they pass over the banks. The stacks sit
+in one column at the middle of the free area east of the banks, beside the
+walker, with the
+test array around them in two rows of four units with their member
 registers. The interaction-list queue and output register line the east
 edge. The lane routes on M1 to M6, with supply straps on M5 and M6 and
-supply pins on M6.
+supply pins on M6. Each bank is taken at 4 mW for IR analysis: the
+specification's two macro powers (6 mW for 32,768 bits and 1.5 mW for
+1,472 bits) fit 1.29 mW a macro and 0.144 uW a bit, which gives 3.64 mW for
+16,384 bits.
 
 Top
 ~~~
 
-The lane column sets the top's height: four lanes of 86.40 um, three 6 um
-channels and 6 um at each end give 375.60 um, which rounds up to 1,392 rows
-of 0.27 um, a core of 375.84 um and a die of 378 um.
-At 1.5:1 the die is 252 um wide. With 172.85 um of lane, a 9 um east strip
-and 1.08 um margins, the west strip is 68 um. It holds two columns of
-upright cache macros (16.72 um each) whose pins face one shared 18 um
-channel, and a 16.5 um spine beside the lanes. The top's own cells take
-about 2,750 um\ :sup:`2`, about a seventh of the strip beside the macros.
+The taller of the top's two columns sets its height. The east cache column
+holds three upright macros of 84 um with two 6 um gaps between a 20 um APB
+band and a 24 um request band, 308 um in all. The lane column takes four
+lanes of 63.72 um, three 6 um channels and at least 6 um at each end,
+284.88 um. The core is therefore 308.07 um (1,141 rows of 0.27 um) and the
+die 310.23 um tall. With 127.12 um of lane, a 9 um east strip, a 68 um west
+strip and 1.08 um margins, the die is 206.28 um wide, 1.50:1. The lanes
+stay 6 um apart and the spare height, 35.2 um in all, lies at the ends of
+the lane column, 17.6 um at each. Spreading it into the channels instead would make them
+13.7 um, over the 12 um limit.
 
-The four lanes stand in one column against the east edge, ``u_lane0`` to
-the north, 6 um apart (at most 12 um), with no cells in the channels. The
-east strip holds a tap column and the 520 buffers of the interaction-list
-ports. In the west strip the data macros take the north and south ends of
-both columns, the west column mirrored and the east column in R0, between a
-20 um band for the APB registers along the north edge and a 24 um band for
-the request register along the south edge. The tag macro stands in the east
-column at the middle, beside the cache control.
-The response register sits at the middle of the west edge, with the
-unpacker and miss table east of it. The crossbar's registers run
-north-south in the spine, each lane's beside it. The request register sits
-in the south band at the south-west corner, and the APB slave in the north
-band under its pins. The top routes on M1 to M7. M7 is vertical, so no top net crosses a
-lane east-west, and M7 straps across the tile join the lanes' M6 supply
-pins.
+The west strip holds two columns of upright cache macros (16.72 um each)
+whose pins face one shared 18 um channel, and a 16.5 um spine beside the
+lanes. The four lanes stand in one column against the east edge,
+``u_lane0`` to the north, with no cells in the channels. The east strip
+holds a tap column and the 520 buffers of the interaction-list ports. In
+the west strip the data macros take the north and south ends of both
+columns, the west column mirrored and the east column in R0, between the
+APB band along the north edge and the request band along the south edge.
+The tag macro stands in the east column midway between its data macros,
+beside the cache control. The response register sits at the middle of the
+west edge, with the unpacker and miss table east of it. The crossbar's
+registers run north-south in the spine, each lane's beside it. The request
+register sits in the south band at the south-west corner, and the APB slave
+in the north band under its pins. The top routes on M1 to M7. M7 is
+vertical, so no top net crosses a lane east-west, and M7 straps across the
+tile join the lanes' M6 supply pins.
 
 ======= ========================= ================== ==================
 level   die (um)                  estimate basis     measured basis
 ======= ========================= ================== ==================
-lane    172.85 x 86.40            145 x 73 (26,000   125 x 62 at 53% is
-                                  cells at 53%)      not reachable, see
-                                                     above
-top     252.02 x 378.00           262 x 380          lane column and a
+lane    127.12 x 63.72            145 x 73 (26,000   53% of the
+                                  cells at 53%)      measured area, 2:1
+top     206.28 x 310.23           262 x 380          cache column and a
                                                      68 um west strip
-tile    252.02 x 378.00           about 262 x 380    the top's outline
+tile    206.28 x 310.23           about 262 x 380    the top's outline
 ======= ========================= ================== ==================
 
 In the revised chip floorplan the request pins move to the west third of
 the south edge, beside the request register. Every other pin, the macros
-and both outlines stay.
+and both outlines stay. The revision is made on the routed base of the
+release that it belongs to, so release 1.1 rebuilds it on its own base with
+the two-bank lanes and the smaller top. That base is frozen with its RTL.
 
 Timing budgets
 --------------
@@ -660,5 +694,5 @@ Sizes and margins
   outlive its slot's wake-up, so all 8 can be busy while a slot misses.
 * Static IR drop: 3% shared as 1.5% for the lane and 1.5% for the top,
   because their drops add.
-* Macros for IR analysis: 6 mW per 256x128 macro and 1.5 mW per 32x46
-  macro.
+* Macros for IR analysis: 6 mW per 256x128 macro, 4 mW per 256x64 node
+  buffer bank and 1.5 mW per 32x46 macro.
