@@ -15,7 +15,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# macros: their M4 rails cross the M5 straps
+# stacks: narrow macros in the middle of the lane, so straps of their own cross them at a finer pitch
+define_pdn_grid -name stacks -macro -cells fakeram_32x46 -halo $macro_halo -voltage_domains CORE
+add_pdn_stripe -grid stacks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid stacks -layers {M4 M5}
+add_pdn_connect -grid stacks -layers {M5 M6}
+
+# banks: their M4 rails cross the M5 straps
 define_pdn_grid -name macros -macro -default -halo $macro_halo -voltage_domains CORE
 add_pdn_connect -grid macros -layers {M4 M5}
 
