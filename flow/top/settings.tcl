@@ -27,7 +27,7 @@ set top_layer M7
 set clock_bottom_layer M4
 
 # placement
-set place_density 0.50
+set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_L
 
 # scan chains per clock domain, in the order of the scan ports; they start and end at the north edge
