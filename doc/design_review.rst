@@ -6,7 +6,11 @@ specification, once for ordinary operation, once for limits, errors and
 mode changes, and once for budgets. A second review of the plan read it
 for collisions at the ports and in the formats. A third review read the
 changed floorplan (the top at 1.5:1, the lane's outline from measured
-figures) and the revision's pins and budgets against the specification. Each finding below was
+figures) and the revision's pins and budgets against the specification. A
+fourth review read the node buffer in two banks, the lane at 53% and the
+top around the smaller lanes, first against the locked limits and then
+afresh from the specification and the changed plan alone, with the kit's
+macro views to check the numbers. Each finding below was
 shown with a concrete failing case. A row is closed only when the test or
 run that covers it has passed, and the state names that run.
 
@@ -81,6 +85,37 @@ R3-3    minor    The plan gives a handshake signal its port's budget, which
                  table keeps 500 ps.
 R3-4    minor    Four lanes of 86.40 um, three channels and two ends of 6 um
                  make 375.60 um, not the stated core of 375.84 um.
+R4-1    serious  With 2:1 lanes at 53% (127.44 x 63.72 um) a core sized from the
+                 lane column (284.9 um) leaves the tag macro, centred between the
+                 east column's data macros, overlapping them by 7.44 and
+                 3.44 um. The cache column needs about 308 um.
+R4-2    minor    3 mW a bank lies below the specification's own scale, which
+                 fits 1.29 mW a macro and 0.144 uW a bit, 3.64 mW a bank.
+R4-3    minor    The locked comment gave the 53% +- 1% core as 7,690 to
+                 7,840 um2, which is 52% to 53%, not 7,548 to 7,838 um2.
+R4-4    minor    The views put every signal pin on M4 along the long edge, so a
+                 bank in R0 against the lane's west edge would face only the
+                 die margin.
+R4-5    minor    The banks with their halos cover 46 um of the 63.72 um west
+                 edge and block M1 to M4, leaving 17.72 um of M4 edge for about
+                 185 west pins, and the response path still placed the fill
+                 register at the lane's west edge.
+R4-6    minor    The channel's 6 um of rows are boxed in by the banks' M1 to M4
+                 blockage, so their rails reach supply only through an M5 strap
+                 pair inside the channel, which the plan did not state.
+R4-7    minor    The plan let data leave over the banks on M5, which runs
+                 north-south and so cannot carry a net east or west over a bank.
+R4-8    minor    The plan did not say which record bits each bank holds and
+                 named a read multiplexer that does not exist, since both halves
+                 are read together.
+R4-9    minor    The wrapper and both outlines change after release 1.0's RTL
+                 freeze, and the revision may move no macro or outline, so a
+                 revision built on the 1.0 base does not carry over.
+R4-10   minor    "The spare height, 17.6 um" is the figure at each end. The
+                 total is 35.2 um.
+R4-11   minor    The 8,300 um2 outline goal had no stated source.
+R4-12   minor    The lanes were said to lie against the top's east edge, but the
+                 9 um east strip lies between them.
 ======= ======== ===============================================================
 
 Fixes and coverage
@@ -135,4 +170,28 @@ R3-3    The specification raises the response input delay alone, so        revis
         ``rsp_ready`` keeps 500 ps; the plan now says so.                  500 ps in the locked limits)
 R3-4    The column rounds up to 1,392 rows of 0.27 um, so the core is      top floorplan check (aspect 1.500:1)             closed
         375.84 um; the plan now says so.
+R4-1    The core height is the taller of the cache column (308 um) and     top floorplan check (halos, aspect 1.504:1,      closed
+        the lane column (284.9 um); the spare height lies at the ends of   channels 5.98 um); top sign-off macros; run
+        the lane column, the lanes 6 um apart, the tag macro midway.       record *Top around the two-bank lanes*
+R4-2    4 mW a bank in the locked limits and the plan.                     own check ``lane_ir`` (the sign-off's drop       open
+                                                                           cannot run on the lane, pending list)
+R4-3    The locked comment gives 7,548 to 7,838 um2.                       floorplan check ``lane_utilization`` (53.0%,     closed
+                                                                           7,692 um2); sign-off goals (8,100 um2)
+R4-4    The plan names each bank's face: ``u_bank_high`` MY with pins      lane floorplan check (macro orientation, faces   closed
+        east, ``u_bank_low`` R0 with pins west, one shared channel.        into the banks' channel); lane sign-off routing
+R4-5    The west pins are on M6 over the banks, their port buffers in      lane floorplan check (pins); lane sign-off       closed
+        rows 4 um wide west of the banks, the fill register in and         routing (0 violations); run record *Lane
+        beside the channel.                                                floorplan with the node buffer in two banks*
+R4-6    The channel's rows take supply from the M5 strap pair inside it;   lane sign-off grid                               closed
+        the plan says so.
+R4-7    Text fixed: data leave over the banks on M6 and out of the         lane sign-off routing                            closed
+        channel's ends on M3 and M5.
+R4-8    The plan names the bits of each bank; no read multiplexer,         bench (all runs, both levels); lane              closed
+        records written whole.                                             equivalence; lane sign-off equiv and rtl
+R4-9    Release 1.1 rebuilds the revision on its own base and freezes      revision sign-off frozen at both levels; own     closed
+        that base with its RTL.                                            checks of the revision
+R4-10   Text fixed: 35.2 um in all, 17.6 um at each end.                   top floorplan check (lane column, channels)      closed
+R4-11   The plan cites the lane's sign-off limits for the goal.            lane sign-off goals                              closed
+R4-12   Text fixed: the lanes face the east edge across the 9 um strip.    top floorplan check (lane column 10.08 um from   closed
+                                                                           the east edge)
 ======= ================================================================== ================================================ ==========

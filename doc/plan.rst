@@ -561,8 +561,8 @@ then has four macros and the tile 21, against the specification's estimate
 of three a lane and 17 in all.
 
 Each bank has every signal pin on M4 along one 42 um edge. The banks stand
-at the west edge at mid-height, where records come in. ``u_bank_high`` is
-mirrored (MY) against the west edge with its pins facing east, and
+near the west edge at mid-height, where records come in. ``u_bank_high`` is
+mirrored (MY) 4 um from the west edge with its pins facing east, and
 ``u_bank_low`` stands in R0 across a 10 um channel with its pins facing
 west, so both pin faces look into the one channel. The address, enables and
 clock of both banks cross it. Its 6 um of rows between the halos hold the
@@ -571,7 +571,8 @@ take their supply from the M5 strap pair that falls in the channel (straps
 every 5.4 um). The fill register sits in the channel and in the rows north
 and south of the banks. The data leave the channel on M3 and M5 at its
 north and south ends and on M6 over the banks, which block M1 to M4 alone.
-The lane's west pins are on M6, so they pass over the banks. The stacks sit
+The lane's west pins are on M6, so they pass over the banks, and the
+rows between the west edge and the first bank hold their port buffers. The stacks sit
 in one column at the middle of the free area east of the banks, beside the
 walker, with the
 test array around them in two rows of four units with their member

@@ -30,4 +30,11 @@ make signoff, base        lane  sign-off      +88.0    0        +7.5      --    
 make signoff, base        top   sign-off      +210.1   0        +11.4     --                0   2,747      *make signoff of the base at commit d57a2be*
 make signoff, revision    lane  sign-off      +88.0    0        +7.5      --                0   3,104      *make signoff of both revisions, commits d57a2be and f3e2549*
 make signoff, revision    top   sign-off      +210.1   0        +11.4     --                0   2,747      *make signoff of both revisions, commits d57a2be and f3e2549*
+two banks, pins facing    lane  GDS           +56.8    0        +7.7      4                 0   3,123      *Lane floorplan with the node buffer in two banks*
+two banks, both MY        lane  GDS           +68.0    0        +8.0      3                 0   3,123      *Lane floorplan with the node buffer in two banks*
+hold repair by class      top   GDS           +205.8   0        +11.3     7                 0   2,838      *Hold buffers of the top by class*
+banks 4 um from edge      lane  GDS           +81.0    0        +8.6      2                 0   3,069      *Lane floorplan with the node buffer in two banks*
+stack straps              lane  GDS           +80.4    0        +8.6      3                 0   3,069      *Lane floorplan with the node buffer in two banks*
+top, density 0.50         top   GDS           +200.5   0        +11.4     22                0   2,819      *Top around the two-bank lanes*
+top around new lanes      top   GDS           +186.6   0        +10.4     7                 0   2,809      *Top around the two-bank lanes*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================
