@@ -12,7 +12,13 @@ APB registers). It is built in ASAP7 at 800 MHz.
 <img src="runs/wfe_top_layout.png" alt="wfe_top routed, the four lanes on the east side" width="240">
 <img src="runs/wfe_lane_layout.png" alt="wfe_lane routed, node buffer at the west edge" width="360">
 
-**Status.** Both revisions of the tile are built by `make` from the RTL to
+**Release 1.1 in progress.** This commit builds release 1.1: the lane's
+node buffer in two 256x64 banks, the lane at 53% in a 127.12 x 63.72 um
+die, the top at 206.28 x 310.23 um around it, the hold repair by class and
+the revision rebuilt on that base. The figures below are still release
+1.0's, and release 1.1's follow with its `make signoff` record in `runs/`.
+
+**Status of release 1.0.** Both revisions of the tile are built by `make` from the RTL to
 GDS. The base is laid out at 1,250 ps, the top at 1.5:1, and `make signoff`
 on a clean checkout of commit d57a2be, the frozen base, gave **SIGNOFF
 OPEN** at the lane and at the top (*make signoff of the base at commit
