@@ -24,12 +24,13 @@ level        module       instances             cells        cells        macros
 ============ ============ ===================== ============ ============ ===========================
 lane         ``wfe_lane`` ``u_lane0`` (north)   26,000       15,340       2 ``fakeram_256x64``,
                           to ``u_lane3``                                  2 ``fakeram_32x46``
-top          ``wfe_top``  one                   15,000 own   12,441 own   5 ``fakeram_256x128``
-tile                                            119,000      73,801       21 (estimate 17)
+top          ``wfe_top``  one                   15,000 own   12,476 own   5 ``fakeram_256x128``
+tile                                            119,000      73,836       21 (estimate 17)
 ============ ============ ===================== ============ ============ ===========================
 
 The measured counts are the synthesized netlists' cells at the frozen RTL,
-as the sign-off counts them. They lie below the estimates because each
+as the sign-off counts them (runs: *make signoff of release 1.1 at commit
+cce7ac9*). They lie below the estimates because each
 opening-test unit builds its three squares from symmetric partial products,
 and because the stacks, valid bits and queues came out smaller than planned
 (runs: *Sizing: opening-test units per lane*). No logic was added to reach
