@@ -123,7 +123,11 @@ Fixes and coverage
 
 The bench runs are those of the tile testbench (``+test=NAME``), run by
 the sign-off command at commit b427fb7 and later. The models are the two
-Murphi models of *Protocol model results*.
+Murphi models of *Protocol model results*. The rows R4-1 to R4-12 rest on
+the checks and sign-off runs of *make signoff of release 1.1 at commit
+cce7ac9*. R4-2 stays open because the sign-off cannot compute the lane's
+drop there (pending list), while the own check at 4 mW a bank passes with
+0.88%.
 
 ======= ================================================================== ================================================ ==========
 id      fix                                                                covered by                                       state

@@ -7,15 +7,17 @@ It contains its four walk lanes (``wfe_lane``, instances ``u_lane0`` to
 the top's outline. The ports and registers are specified in *Rockrose-WFE
 tile: interface*, and the floorplan and budgets are derived in
 *Rockrose-WFE tile: implementation plan*. These notes give what chip
-integration reads from the built views. They cover two revisions. The base
-is the routed tile of commit d57a2be. The revision (ECO) moves the request
-pins to the south edge and raises two port budgets. Its lanes are copies of
-the base's, unchanged.
+integration reads from the built views of release 1.1. They cover two
+revisions. The base is the routed tile of commit cce7ac9, with each lane's
+node buffer in two banks. The revision (ECO) moves the request pins to the
+south edge and raises two port budgets. Its lanes are copies of the base's,
+unchanged.
 
 Each figure below names the view or run that it was read from. The views
 are those that ``make handoff`` writes to ``build/handoff/base/`` and
-``build/handoff/eco/``, as built in *make signoff of both revisions,
-commits d57a2be and f3e2549*.
+``build/handoff/eco/``, as built in *make signoff of release 1.1 at commit
+cce7ac9*. Release 1.0's views (a 252.018 x 378 um top) are described by
+this document at commit f3e2549.
 
 Views
 -----
@@ -79,7 +81,7 @@ revision    ``build/eco/wfe_top/6_final``,                    ``build/signoff/wf
 Outline and pins
 ----------------
 
-The top is 252.018 x 378 um and the lane 172.854 x 86.4 um (``SIZE`` of
+The top is 206.28 x 310.23 um and the lane 127.116 x 63.72 um (``SIZE`` of
 each abstract). The top's abstract blocks M1 to M7 over the whole outline,
 so chip wires may cross the tile on M8 and above only. The top has 954
 signal pins and the lane 320. The port reading of the base found the same
@@ -97,15 +99,15 @@ edge  layer pins  base                                        revision
 north M5    110   APB (83 pins, pclk and presetn included)    as the base
                   at 2.0 to 37.1, scan (25) at 39.2 to 59.1,
                   ``rst_n`` at 61.2 and ``clk`` at 69.1
-east  M4    520   ``il3_*`` at 24.7 to 44.7, ``il2_*`` at     as the base
-                  117.0 to 137.1, ``il1_*`` at 209.4 to
-                  229.5, ``il0_*`` at 301.7 to 321.8
+east  M4    520   ``il3_*`` at 42.0 to 56.4, ``il2_*`` at     as the base
+                  111.7 to 126.1, ``il1_*`` at 181.4 to
+                  195.8, ``il0_*`` at 251.1 to 265.5
                   (130 pins each)
 south       0     none                                        ``req_valid``, ``req_ready``,
                                                               ``req_data`` (66) in the west third
                                                               on M5 at 8.1 to 33.0
-west  M4    324   ``req_*`` (66) at 15.8 to 23.9 and          ``rsp_*`` (258) only, as the base
-                  ``rsp_*`` (258) at 181.2 to 208.9
+west  M4    324   ``req_*`` (66) at 15.0 to 23.9 and          ``rsp_*`` (258) only, as the base
+                  ``rsp_*`` (258) at 150.3 to 175.0
 ===== ===== ===== =========================================== =====================================
 
 The revision's counts are read from ``reports/port_reading.txt`` of its
@@ -114,11 +116,11 @@ stand 0.384 um apart in the order they had on the west edge, from south to
 north becoming west to east.
 
 The lane's pins are given for reference. Every signal pin is on M6. The
-west edge (190 pins) faces the top's crossbar and holds scan (2.1 to
-12.8), ``rst_n`` (12.9), the counters, configuration and events (15.9 to
-34.4), ``clk`` (43.2) and the fill port (44.9 to 62.9). The east edge (130
-pins) holds ``il_credit`` (17.2), ``il_valid`` (20.9) and ``il_data``
-(23.1 to 39.3).
+west edge (190 pins) faces the top's crossbar and holds scan (2.1 to 9.4),
+``rst_n`` (9.5), the events, counters and configuration (20.2 to 25.5),
+``clk`` (31.9) and the fill port (33.6 to 57.1). The east edge (130 pins)
+holds ``il_data`` (21.1 to 37.4), ``il_credit`` (37.5) and ``il_valid``
+(37.6).
 
 Port budgets
 ------------
@@ -158,9 +160,9 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded
 with 5 fF in the SDC.
 
 In the written SDC the reference registers are
-``u_csr.counters[381]$_SDFFE_PP0P_/CLK`` for ``clk`` and
-``u_apb.access_write_data[2]$_DFFE_PP_/CLK`` for ``pclk`` (base, both
-modes). The revision's layout will have its own.
+``u_req.req_data[27]$_SDFFE_PP0P_/CLK`` for ``clk`` and
+``u_apb.access_write_data[3]$_DFFE_PP_/CLK`` for ``pclk``, in both modes of
+both revisions, since the revision keeps the base's clock tree.
 
 The lane's budgets are the project's own, derived from the top's, and
 apply inside the tile.
@@ -179,7 +181,7 @@ lane ports                                      dir   func      shift
 The lane's 685 ps is the top's revised 625 ps plus 60 ps for the top's
 port buffer strip, so the base lane already serves the revision. Its
 reference register in the written SDC is
-``u_nodebuf.valid_bits[10]$_SDFFE_PP0P_/CLK``.
+``u_group.slots[0].words[0].member_word[101]$_DFF_P_/CLK``.
 
 Clocks
 ------
@@ -206,18 +208,17 @@ pin (rising edge, 0 ps input transition), in ps:
 ======================= ============= ============= =============
 arc                     slow          typical       fast
 ======================= ============= ============= =============
-top ``clk``, min / max  262.0 / 320.8 201.6 / 245.7 166.9 / 203.4
-top ``pclk``, min / max 39.2 / 44.1   29.9 / 33.8   24.7 / 28.2
-lane ``clk``, min / max 127.0 / 168.0 96.6 / 127.4  79.4 / 104.9
+top ``clk``, min / max  232.8 / 318.8 175.7 / 240.1 143.1 / 195.7
+top ``pclk``, min / max 44.0 / 50.8   32.9 / 39.1   26.9 / 32.6
+lane ``clk``, min / max 116.1 / 166.8 87.5 / 126.0  71.3 / 103.9
 ======================= ============= ============= =============
 
-At the largest tabulated input transition (about 304 ps) the top's
-``clk`` latency at slow is 290.3 / 348.9 ps. The revision's slow model
-gives the same range of latency (123.3 ps at the lanes' clock pins to
-336.9 ps at the latest register, from its latency report). Its clock tree
-is the base's, and the revision's clock arrivals are within 0.50 ps of the
-base at every flop and macro clock pin (*Revision for the revised chip
-floorplan*).
+At the largest tabulated input transition the top's ``clk`` latency at slow
+is 261.7 / 347.4 ps. The revision's slow model gives 104.8 ps at the lanes'
+clock pins to 334.7 ps at the latest register (its latency report). Its
+clock tree is the base's, and the revision's clock arrivals are within
+0.78 ps of the base at every flop and macro clock pin (*Revision on release
+1.1's base*).
 
 Resets
 ------
@@ -275,9 +276,9 @@ Supplies
 ============ ======== ===== ======================================================
 level        net      layer pin shapes
 ============ ======== ===== ======================================================
-top          VDD, VSS M7    24 vertical straps each, 0.544 um wide, at a 10.8 um
+top          VDD, VSS M7    20 vertical straps each, 0.544 um wide, at a 10.8 um
                             pitch, over the full height
-lane         VDD, VSS M6    16 horizontal straps each, 0.288 um wide, at a 5.4 um
+lane         VDD, VSS M6    12 horizontal straps each, 0.288 um wide, at a 5.4 um
                             pitch
 ============ ======== ===== ======================================================
 
@@ -288,11 +289,14 @@ because the abstract blocks M1 to M7.
 
 The specification's 3% static IR drop is shared as 1.5% for the top and
 1.5% for the lane, because their drops add (``ir_drop_pct`` in each
-level's sign-off limits). In the sign-off of both revisions the worst
-rail dropped 1.10% in the lane and 0.61% in the top (VSS in both), 1.71%
-together. The drops were computed with the
-specification's macro powers of 6 mW for each 256x128 SRAM and 1.5 mW for
-each 32x46 SRAM, with ideal supplies at the level's own pins.
+level's sign-off limits). The sign-off cannot compute the lane's power and
+drop in release 1.1 (see below), so the lane's figure is the project's own
+estimate: 0.88% on VSS and 0.81% on VDD, which reads high because it draws
+each macro's current at one node. The top's worst rail dropped 0.77% in the
+sign-off of the base, with each lane counted at 24.2 mW, so the two add to
+1.65%. The drops were computed with the specification's macro powers of
+6 mW for each 256x128 SRAM, 4 mW for each 256x64 bank and 1.5 mW for each
+32x46 SRAM, with ideal supplies at the level's own pins.
 
 Port reading
 ------------
@@ -314,22 +318,23 @@ level's report is missing, when it judged another design, or when the
 GDS it judged is not the one handed off. A report of any verdict is
 handed on as it stands, and ``MANIFEST.rst`` lists each verdict.
 
-Every level of both revisions gave SIGNOFF OPEN: the lane for its listed
-outline goal, the top because its ``levels`` check reads the lane's open
+Every level of both revisions gave SIGNOFF OPEN: the lane for its power
+and static drop, the top because its ``levels`` check reads the lane's open
 run. The design is not signed off while any row of ``signoff/pending``
 stands, whatever the verdicts say. The list holds two rows, both of the
-lane's outline.
+lane.
 
 ================================= =================================================================
 row                               miss
 ================================= =================================================================
-``lane_utilization``              28.3% starting utilization against 53%
-``wfe_lane*:goals:die_area_um2``  14,934.6 um2 against at most 8,300 um2
+``wfe_lane*:power``               not computed: the locked lane limits name a power for
+                                  ``fakeram_256x128``, which the two-bank lane does not hold
+``wfe_lane*:ir``                  not judged, for the same cause; the own check reads 0.88%
 ================================= =================================================================
 
-Both stand because the node buffer could not be turned R90 (*Lane floorplan
-trial* and its second attempt). The handed-off lane is the one that these
-rows describe.
+The top's power and drop count each lane at 24.2 mW, the lane's total from
+its own static drop check. The handed-off lane is the one that these rows
+describe.
 
 Not read
 --------

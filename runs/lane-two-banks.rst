@@ -74,8 +74,8 @@ Result
 ------
 
 The table compares release 1.0's lane with this one. Flow figures come from
-each build's own reports; sign-off figures from the runs named below the
-table.
+each build's own reports, sign-off figures from *make signoff of the base at
+commit d57a2be* and *make signoff of release 1.1 at commit cce7ac9*.
 
 =================================== ======================= =======================
 figure                              release 1.0             two banks
@@ -88,11 +88,14 @@ placed cells, final                 17,394                  17,126
 setup at placement (slow)           +90.8 ps                +39.7 ps
 setup, routed (flow)                +78.7 ps                +80.4 ps
 hold, routed (fast / slow, flow)    +7.5 / +26.6 ps         +8.6 / +28.6 ps
+setup at SS (sign-off)              +88.0 ps                +89.7 ps
+hold at FF (sign-off)               +7.5 ps                 +5.8 ps
 hold buffers                        773                     282
 global route overflow (tracks)      1                       3
 router violations                   0                       0
 wire length, routed                 128,354 um              135,680 um
-static drop                         1.10% (sign-off)        see below
+static drop, worst rail             1.10% (sign-off)        not run (own 0.88%)
+static drop, own check              1.84%                   0.88%
 =================================== ======================= =======================
 
 The worst placed path of the new lane runs inside an opening-test unit

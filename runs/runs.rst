@@ -37,4 +37,8 @@ banks 4 um from edge      lane  GDS           +81.0    0        +8.6      2     
 stack straps              lane  GDS           +80.4    0        +8.6      3                 0   3,069      *Lane floorplan with the node buffer in two banks*
 top, density 0.50         top   GDS           +200.5   0        +11.4     22                0   2,819      *Top around the two-bank lanes*
 top around new lanes      top   GDS           +186.6   0        +10.4     7                 0   2,809      *Top around the two-bank lanes*
+make signoff 1.1, base    lane  sign-off      +89.7    0        +5.8      --                0   3,069      *make signoff of release 1.1 at commit cce7ac9*
+make signoff 1.1, base    top   sign-off      +194.7   0        +9.2      --                0   2,809      *make signoff of release 1.1 at commit cce7ac9*
+make signoff 1.1, rev.    lane  sign-off      +89.7    0        +5.8      --                0   3,069      *make signoff of release 1.1 at commit cce7ac9*
+make signoff 1.1, rev.    top   sign-off      +194.7   0        +9.2      --                0   2,809      *Revision on release 1.1's base*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================

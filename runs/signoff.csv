@@ -2,62 +2,60 @@ name,figure,value
 wfe_lane,bench_cycles,28651
 wfe_lane,bench_flit_to_il_cycles,10
 wfe_lane,bench_visit_cycles,7
-wfe_lane,cell_area_um2,3104.02
-wfe_lane,core_area_um2,12800.8
-wfe_lane,die_area_um2,14934.6
+wfe_lane,cell_area_um2,3068.61
+wfe_lane,core_area_um2,7692.29
+wfe_lane,die_area_um2,8099.83
 wfe_lane,excepted_endpoints,0
 wfe_lane,exceptions,2
-wfe_lane,hold_slack_ns,0.007484
+wfe_lane,hold_slack_ns,0.005779
 wfe_lane,period_ns,1.25
-wfe_lane,power_mw,19.966
-wfe_lane,setup_slack_ns,0.087999
-wfe_lane,synth_cells,15339
-wfe_lane,timed_endpoints,18818
-wfe_lane,wire_length_um,128354
+wfe_lane,setup_slack_ns,0.089703
+wfe_lane,synth_cells,15349
+wfe_lane,timed_endpoints,18838
+wfe_lane,wire_length_um,135681
 wfe_lane_eco,bench_cycles,28651
 wfe_lane_eco,bench_flit_to_il_cycles,10
 wfe_lane_eco,bench_visit_cycles,7
-wfe_lane_eco,cell_area_um2,3104.02
-wfe_lane_eco,core_area_um2,12800.8
-wfe_lane_eco,die_area_um2,14934.6
+wfe_lane_eco,cell_area_um2,3068.61
+wfe_lane_eco,core_area_um2,7692.29
+wfe_lane_eco,die_area_um2,8099.83
 wfe_lane_eco,excepted_endpoints,0
 wfe_lane_eco,exceptions,2
-wfe_lane_eco,hold_slack_ns,0.007484
+wfe_lane_eco,hold_slack_ns,0.005779
 wfe_lane_eco,period_ns,1.25
-wfe_lane_eco,power_mw,19.966
-wfe_lane_eco,setup_slack_ns,0.087999
-wfe_lane_eco,synth_cells,15339
-wfe_lane_eco,timed_endpoints,18818
-wfe_lane_eco,wire_length_um,128354
+wfe_lane_eco,setup_slack_ns,0.089703
+wfe_lane_eco,synth_cells,15349
+wfe_lane_eco,timed_endpoints,18838
+wfe_lane_eco,wire_length_um,135681
 wfe_top,bench_cycles,28651
 wfe_top,bench_flit_to_il_cycles,10
 wfe_top,bench_visit_cycles,7
-wfe_top,cell_area_um2,2747
-wfe_top,core_area_um2,93906.6
-wfe_top,die_area_um2,95262.8
+wfe_top,cell_area_um2,2808.66
+wfe_top,core_area_um2,62883.2
+wfe_top,die_area_um2,63994.2
 wfe_top,excepted_endpoints,344
 wfe_top,exceptions,9
-wfe_top,hold_slack_ns,0.011407
+wfe_top,hold_slack_ns,0.009218
 wfe_top,max_delays_ns,1.25
 wfe_top,period_ns,1.25
-wfe_top,power_mw,125.323
-wfe_top,setup_slack_ns,0.210111
-wfe_top,synth_cells,12446
+wfe_top,power_mw,141.987
+wfe_top,setup_slack_ns,0.194726
+wfe_top,synth_cells,12481
 wfe_top,timed_endpoints,19068
-wfe_top,wire_length_um,326600
+wfe_top,wire_length_um,278990
 wfe_top_eco,bench_cycles,28651
 wfe_top_eco,bench_flit_to_il_cycles,10
 wfe_top_eco,bench_visit_cycles,7
-wfe_top_eco,cell_area_um2,2747
-wfe_top_eco,core_area_um2,93906.6
-wfe_top_eco,die_area_um2,95262.8
+wfe_top_eco,cell_area_um2,2808.66
+wfe_top_eco,core_area_um2,62883.2
+wfe_top_eco,die_area_um2,63994.2
 wfe_top_eco,excepted_endpoints,344
 wfe_top_eco,exceptions,9
-wfe_top_eco,hold_slack_ns,0.011407
+wfe_top_eco,hold_slack_ns,0.009218
 wfe_top_eco,max_delays_ns,1.25
 wfe_top_eco,period_ns,1.25
-wfe_top_eco,power_mw,125.323
-wfe_top_eco,setup_slack_ns,0.210111
-wfe_top_eco,synth_cells,12446
+wfe_top_eco,power_mw,141.986
+wfe_top_eco,setup_slack_ns,0.194726
+wfe_top_eco,synth_cells,12481
 wfe_top_eco,timed_endpoints,19068
-wfe_top_eco,wire_length_um,326563
+wfe_top_eco,wire_length_um,278896
