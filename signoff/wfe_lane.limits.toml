@@ -11,7 +11,8 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [power]
-macro_mw.fakeram_256x128 = 6.0
+# every macro named here must be in the layout: the lane holds its node buffer in two
+# fakeram_256x64 banks and its stacks in two fakeram_32x46, and no fakeram_256x128
 macro_mw.fakeram_32x46 = 1.5
 # a node buffer bank: the specification's 6 mW (32,768 bits) and 1.5 mW (1,472 bits) fit 1.29 mW a macro
 # and 0.144 uW a bit, which gives 3.64 mW for 16,384 bits; 4 mW is taken
