@@ -132,8 +132,8 @@ handoff handoff-base handoff-eco bad-handoff-ports: THREADS = $(HANDOFF_THREADS)
 HANDOFF_BAD = $(HANDOFF)/bad
 HANDOFF_BAD_CASES = tests/cases/handoff
 
-.PHONY: bad-handoff bad-handoff-ports bad-handoff-sdc bad-handoff-signoff
-bad-handoff: bad-handoff-ports bad-handoff-sdc bad-handoff-signoff
+.PHONY: bad-handoff bad-handoff-ports bad-handoff-sdc bad-handoff-signoff bad-handoff-tree
+bad-handoff: bad-handoff-ports bad-handoff-sdc bad-handoff-signoff bad-handoff-tree
 
 bad-handoff-ports: $(HANDOFF_FILES_base)
 	@mkdir -p $(HANDOFF_BAD)
@@ -149,3 +149,13 @@ bad-handoff-signoff:
 	@mkdir -p $(HANDOFF_BAD)/no_runs
 	@$(PYTHON) handoff/signoff_reports.py --runs $(HANDOFF_BAD)/no_runs --out $(HANDOFF_BAD)/signoff \
 	    $(LANE)=$(LANE):$(LANE_GDS); $(expect_failure)
+
+# a clone of the last commit is read as clean, then with one changed file
+bad-handoff-tree:
+	@rm -rf $(HANDOFF_BAD)/tree $(HANDOFF_BAD)/tree_handoff
+	@mkdir -p $(HANDOFF_BAD)/tree_handoff
+	git clone -q . $(HANDOFF_BAD)/tree
+	@echo "view" > $(HANDOFF_BAD)/tree_handoff/view.txt
+	$(PYTHON) handoff/manifest.py $(HANDOFF_BAD)/tree_handoff --revision base --target bad-handoff-tree --tree $(HANDOFF_BAD)/tree
+	@echo "changed after the commit" >> $(HANDOFF_BAD)/tree/README.md
+	@$(PYTHON) handoff/manifest.py $(HANDOFF_BAD)/tree_handoff --revision base --target bad-handoff-tree --tree $(HANDOFF_BAD)/tree; $(expect_failure)

@@ -15,10 +15,16 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def commit():
-    head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-    changes = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout
-    return head + ("-dirty" if changes.strip() else "")
+# a hand-off names the commit that built it, so the tree must match that commit exactly
+def tree_reading(tree):
+    git = lambda *arguments: subprocess.run(["git", "-C", str(tree), *arguments], capture_output=True, text=True,
+                                            check=True).stdout
+    head = git("rev-parse", "HEAD").strip()
+    changes = [line[3:] for line in git("status", "--porcelain", "--untracked-files=all").splitlines() if line.strip()]
+    if changes:
+        listed = ", ".join(changes[:5]) + (f" and {len(changes) - 5} more" if len(changes) > 5 else "")
+        return head + "-dirty", f"FAIL tree: {len(changes)} changed or untracked against commit {head}: {listed}"
+    return head, f"PASS tree: clean checkout of commit {head}"
 
 
 def table(rows, header):
@@ -35,6 +41,7 @@ def main():
     parser.add_argument("--target", required=True, help="make target that built the folder")
     parser.add_argument("--source", action="append", default=[], metavar="WHAT=PATH", help="an input of the hand-off")
     parser.add_argument("--note", action="append", default=[], help="a paragraph for the manifest")
+    parser.add_argument("--tree", default=".", help="checkout whose commit built the folder")
     options = parser.parse_args()
 
     folder = Path(options.folder)
@@ -45,13 +52,15 @@ def main():
         return 1
 
     title = f"Rockrose-WFE tile hand-off, {options.revision}"
-    facts = [("revision", options.revision), ("commit", commit())]
+    commit, tree_check = tree_reading(options.tree)
+    facts = [("revision", options.revision), ("commit", commit)]
     facts += [tuple(entry.split("=", 1)) for entry in options.source]
     rows = [(str(path.relative_to(folder)), f"{path.stat().st_size:,}", sha256(path)) for path in files]
 
     readings = folder / "reports" / "port_reading.txt"
     verdicts = sorted((folder / "signoff").glob("*.verdict.txt"))
-    checks = [line for line in readings.read_text().splitlines() if line.startswith(("PASS", "FAIL", "port reading"))] \
+    checks = [tree_check]
+    checks += [line for line in readings.read_text().splitlines() if line.startswith(("PASS", "FAIL", "port reading"))] \
         if readings.exists() else ["port reading: not run"]
     checks += [path.read_text().splitlines()[0] for path in verdicts] or ["sign-off reports: none collected"]
 
@@ -64,7 +73,8 @@ def main():
     text += ["Files", "-----", "", table(rows, ("file", "bytes", "sha256")), ""]
     manifest.write_text("\n".join(text))
     print(f"wrote {manifest}: {len(rows)} files")
-    return 0
+    print(tree_check)
+    return 1 if tree_check.startswith("FAIL") else 0
 
 
 if __name__ == "__main__":
