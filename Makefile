@@ -55,17 +55,25 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/signoff.failed
 	$(MAKE) signoff-base || touch $(SIGNOFF_OUT)/signoff.failed
 	$(MAKE) signoff-revision || touch $(SIGNOFF_OUT)/signoff.failed
+	$(MAKE) records || touch $(SIGNOFF_OUT)/signoff.failed
 	test ! -e $(SIGNOFF_OUT)/signoff.failed
 signoff-base: lane-gds lane-views top-gds run-pictures
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/base.failed
-	$(SIGNOFF) run signoff/wfe_lane.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_lane || touch $(SIGNOFF_OUT)/base.failed
-	$(SIGNOFF) run signoff/wfe_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_top || touch $(SIGNOFF_OUT)/base.failed
+	$(SIGNOFF) run signoff/wfe_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe_lane || touch $(SIGNOFF_OUT)/base.failed
+	$(SIGNOFF) run signoff/wfe_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe_top || touch $(SIGNOFF_OUT)/base.failed
 	$(MAKE) checks checks-final || touch $(SIGNOFF_OUT)/base.failed
 	test ! -e $(SIGNOFF_OUT)/base.failed
-signoff-revision: eco runs/wfe_top_eco_layout.png
+signoff-revision: eco $(PICTURES)/wfe_top_eco_layout.png
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/revision.failed
-	$(SIGNOFF) run signoff/wfe_lane_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_lane_eco || touch $(SIGNOFF_OUT)/revision.failed
-	$(SIGNOFF) run signoff/wfe_top_eco.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wfe_top_eco || touch $(SIGNOFF_OUT)/revision.failed
+	$(SIGNOFF) run signoff/wfe_lane_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe_lane_eco || touch $(SIGNOFF_OUT)/revision.failed
+	$(SIGNOFF) run signoff/wfe_top_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe_top_eco || touch $(SIGNOFF_OUT)/revision.failed
 	$(MAKE) checks-revision check-flat-timing-revision || touch $(SIGNOFF_OUT)/revision.failed
 	$(MAKE) handoff || touch $(SIGNOFF_OUT)/revision.failed
 	test ! -e $(SIGNOFF_OUT)/revision.failed
+
+# the run's figures and pictures go into runs/ only after the hand-off manifests have read the tree
+SIGNOFF_NAMES = wfe_lane wfe_lane_eco wfe_top wfe_top_eco
+.PHONY: records
+records:
+	$(PYTHON) runs/figures.py $(SIGNOFF_OUT) runs/signoff.csv $(SIGNOFF_NAMES)
+	cp $(RUN_PICTURES) $(PICTURES)/wfe_top_eco_layout.png runs/

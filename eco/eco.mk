@@ -52,8 +52,9 @@ $(ECO_LANE)/6_final.%: $(BUILD)/$(LANE)/6_final.%
 eco-lane: $(ECO_LANE_FILES)
 eco: eco-lane eco-top
 
-# a small picture of the revised top for runs/
-runs/wfe_top_eco_layout.png: $(ECO_TOP)/6_final.def flow/common/picture.tcl
+# a small picture of the revised top
+$(PICTURES)/wfe_top_eco_layout.png: $(ECO_TOP)/6_final.def flow/common/picture.tcl
+	@mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=480 PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl > $(ECO_TOP)/run_picture.log 2>&1
 

@@ -165,9 +165,11 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(wildcard $(LANE_LEF))" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl > $@.log 2>&1
 
-# small pictures of the final layouts for runs/, committed with the figures they show
-RUN_PICTURES := runs/wfe_lane_layout.png runs/wfe_top_layout.png
-runs/%_layout.png: $(BUILD)/%/6_final.def flow/common/picture.tcl
+# small pictures of the final layouts, copied into runs/ by make records
+PICTURES = $(BUILD)/pictures
+RUN_PICTURES := $(PICTURES)/wfe_lane_layout.png $(PICTURES)/wfe_top_layout.png
+$(PICTURES)/%_layout.png: $(BUILD)/%/6_final.def flow/common/picture.tcl
+	@mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=480 PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(wildcard $(LANE_LEF))" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$*/run_picture.log 2>&1
 

@@ -1,0 +1,41 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import json
+import sys
+from pathlib import Path
+
+FIGURES = ["bench_cycles", "bench_flit_to_il_cycles", "bench_visit_cycles", "cell_area_um2", "core_area_um2",
+           "die_area_um2", "excepted_endpoints", "exceptions", "hold_slack_ns", "max_delays_ns", "period_ns",
+           "power_mw", "setup_slack_ns", "synth_cells", "timed_endpoints", "wire_length_um"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Copy the main figures of sign-off runs into the run table's CSV.")
+    parser.add_argument("runs", help="folder that holds one sign-off run folder per configuration")
+    parser.add_argument("csv")
+    parser.add_argument("names", nargs="+")
+    options = parser.parse_args()
+
+    rows = []
+    for name in options.names:
+        report = Path(options.runs) / name / "report.json"
+        if not report.exists():
+            print(f"FAIL figures: {report} is missing")
+            return 1
+        figures = json.loads(report.read_text())["figures"]
+        for figure in FIGURES:
+            value = figures.get(figure)
+            if value is not None:
+                rows.append((name, figure, f"{round(value, 6):g}"))
+
+    with open(options.csv, "w", newline="") as file:
+        writer = csv.writer(file, lineterminator="\n")
+        writer.writerow(("name", "figure", "value"))
+        writer.writerows(rows)
+    print(f"wrote {options.csv}: {len(rows)} figures of {len(options.names)} runs")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
