@@ -68,8 +68,3 @@ reason = "loaded with the access and held until the request falls; prdata takes 
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "the byte address's bits 1:0 are ignored, and no writable register field lies above bit 10 (interface, Tile registers)"
-
-# The lane's own run cannot compute its power (pending list), so the top takes the lane's total from the own
-# static drop check of the lane: the sign-off's instance powers for the workload and the limits' macro powers
-[power]
-macro_mw.wfe_lane = 24.2
