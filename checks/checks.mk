@@ -197,32 +197,14 @@ flat_timing_check = mkdir -p $(1) && rm -f $(1)/*.log $(1)/*.rpt && pids=""; \
 	if [ $$status -eq 0 ]; then echo "flat timing of $(subst :,_,$(4)): PASS"; else echo "flat timing of $(subst :,_,$(4)): FAIL"; fi; \
 	test $$status -eq 0
 
-.PHONY: checks-final check-flat-timing check-scan-shift-final check-ir-lane bad-ir-lane bad-inputs-final bad-flat-timing-spef bad-flat-timing-latency
-checks-final: check-flat-timing check-scan-shift-final check-ir-lane
-bad-inputs-final: bad-flat-timing-spef bad-flat-timing-latency bad-ir-lane
+.PHONY: checks-final check-flat-timing check-scan-shift-final bad-inputs-final bad-flat-timing-spef bad-flat-timing-latency
+checks-final: check-flat-timing check-scan-shift-final
+bad-inputs-final: bad-flat-timing-spef bad-flat-timing-latency
 check-flat-timing bad-flat-timing-spef bad-flat-timing-latency: private THREADS = $(FLAT_THREADS)
 check-flat-timing bad-flat-timing-spef bad-flat-timing-latency: private PNR := timeout --verbose -k 30 $(FLAT_TIMEOUT_S) $(PNR)
 
 check-flat-timing:
 	@$(call flat_timing_check,$(FLAT_BUILD),$(FLAT_LANE_SPEF),$(FLAT_SDC_func),$(FLAT_SESSIONS))
-
-# static drop of the final lane on the sign-off's workload, at the typical corner's 0.7 V, with the limits' macro powers
-IR_LIBS = $(LVT_TYPICAL_LIBS) $(SLVT_TYPICAL_LIBS) $(SRAM_LIBS)
-IR_POWER_LANE ?= $(BUILD)/signoff/wfe_lane/power/instances.tsv
-ir_check = $(call layout_check,checks/ir.tcl,$(3),CHECK_LEVEL=$(1) CHECK_INPUT=$(BUILD)/$(1)/6_final.odb CHECK_POWER=$(2) \
-	CHECK_LIMITS=$(4) CHECK_LIBS="$(IR_LIBS)" CHECK_SUPPLY=0.7 CHECK_FOLDER=$(dir $(3)) $(5))
-check-ir-lane bad-ir-lane: private THREADS = $(CHECK_THREADS)
-
-check-ir-lane:
-	@mkdir -p $(CHECK_BUILD)
-	@$(call ir_check,$(LANE),$(IR_POWER_LANE),$(CHECK_BUILD)/ir_lane.log,signoff/wfe_lane.limits.toml,CHECK_TOTAL_OUT=$(CHECK_BUILD)/ir_lane_total_mw.txt)
-
-# the stacks at 20 times their power
-bad-ir-lane:
-	@mkdir -p $(BAD)/ir
-	sed -f $(BAD_CASES)/ir_stack_power.sed signoff/wfe_lane.limits.toml > $(BAD)/ir/wfe_lane.limits.toml
-	@$(call changed,signoff/wfe_lane.limits.toml,$(BAD)/ir/wfe_lane.limits.toml)
-	@$(call ir_check,$(LANE),$(IR_POWER_LANE),$(BAD)/ir/ir_lane.log,$(BAD)/ir/wfe_lane.limits.toml); $(expect_failure)
 
 # the clock tree stage orders the chains anew, so they are shifted again through the final netlists
 check-scan-shift-final:

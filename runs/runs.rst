@@ -6,9 +6,11 @@ the slow corner and hold at the fast corner, both as the flow reports them at
 the stage reached, unless the row names a sign-off run. Overflow is what
 global routing left over the adjusted capacity, and DRC the router's count
 after detailed routing. Area is the standard cells' area. A dash is a figure
-that the run did not produce. ``signoff.csv`` holds the figures of the
-last whole sign-off of each level, written by the sign-off command's
-``--record`` in ``make signoff``.
+that the run did not produce. ``signoff.csv`` holds the main figures of the
+last whole sign-off of each configuration. ``make records`` writes it with
+``runs/figures.py`` from the runs' reports, as the last step of ``make
+signoff``, after the hand-off manifests have read the tree. It carries the
+same rows as the sign-off command's own ``--record``.
 
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================
 run                       level stage reached WNS (ps) TNS (ps) hold (ps) overflow (tracks) DRC area (um2) record
@@ -41,4 +43,5 @@ make signoff 1.1, base    lane  sign-off      +89.7    0        +5.8      --    
 make signoff 1.1, base    top   sign-off      +194.7   0        +9.2      --                0   2,809      *make signoff of release 1.1 at commit cce7ac9*
 make signoff 1.1, rev.    lane  sign-off      +89.7    0        +5.8      --                0   3,069      *make signoff of release 1.1 at commit cce7ac9*
 make signoff 1.1, rev.    top   sign-off      +194.7   0        +9.2      --                0   2,809      *Revision on release 1.1's base*
+lane power and drop 1.1   lane  sign-off      --       --       --        --                --  3,069      *Lane power and static drop from the sign-off*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================
