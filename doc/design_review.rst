@@ -125,9 +125,9 @@ The bench runs are those of the tile testbench (``+test=NAME``), run by
 the sign-off command at commit b427fb7 and later. The models are the two
 Murphi models of *Protocol model results*. The rows R4-1 to R4-12 rest on
 the checks and sign-off runs of *make signoff of release 1.1 at commit
-cce7ac9*. R4-2 stays open because the sign-off cannot compute the lane's
-drop there (pending list), while the own check at 4 mW a bank passes with
-0.88%.
+cce7ac9*, except R4-2. That row rests on the sign-off's own power and drop
+of the same lane under the corrected lane limits (*Lane power and static
+drop from the sign-off*).
 
 ======= ================================================================== ================================================ ==========
 id      fix                                                                covered by                                       state
@@ -177,8 +177,9 @@ R3-4    The column rounds up to 1,392 rows of 0.27 um, so the core is      top f
 R4-1    The core height is the taller of the cache column (308 um) and     top floorplan check (halos, aspect 1.504:1,      closed
         the lane column (284.9 um); the spare height lies at the ends of   channels 5.98 um); top sign-off macros; run
         the lane column, the lanes 6 um apart, the tag macro midway.       record *Top around the two-bank lanes*
-R4-2    4 mW a bank in the locked limits and the plan.                     own check ``lane_ir`` (the sign-off's drop       open
-                                                                           cannot run on the lane, pending list)
+R4-2    4 mW a bank in the locked limits and the plan.                     lane sign-off power and ir (24.219 mW; 0.49%     closed
+                                                                           and 0.45% of 1.5%); run record *Lane power
+                                                                           and static drop from the sign-off*
 R4-3    The locked comment gives 7,548 to 7,838 um2.                       floorplan check ``lane_utilization`` (53.0%,     closed
                                                                            7,692 um2); sign-off goals (8,100 um2)
 R4-4    The plan names each bank's face: ``u_bank_high`` MY with pins      lane floorplan check (macro orientation, faces   closed
