@@ -130,11 +130,14 @@ Weaknesses that stand, with their reasons in the records:
 * The top's global routing ends with 7 tracks of overflow at the tag
   macro's pin face, which the router clears (0 violations); the figure moves
   with the synthesized netlist (*Top around the two-bank lanes*).
-* The top's hold buffers (987) were not sorted by class on the final build;
-  the response inputs keep theirs, because their cause is the locked 0 ps
-  hold budget under the 5% derates.
+* The response inputs take 566 of the top's 987 hold buffers, because their
+  locked 0 ps hold budget under the 5% derates now needs two or three hold
+  cells an end (*Hold buffers of the top by class*, Release 1.1).
 * The lane's final hold at FF (+5.8 ps) lies under its own 10 ps repair margin,
-  though met.
+  though met. The loss from the last repair to sign-off reaches 10.0 ps, and
+  3 ps of it comes from the flow and the sign-off counting the port budgets
+  from different registers (*Lane hold margin from global route to
+  sign-off*).
 * `req_ready` is not registered at its pin; it meets its 600 ps budget with
   224 ps to spare.
 * In the revision the request port buffers stand 25 to 40 um from their new
