@@ -115,7 +115,7 @@ read the constraints before any parasitics and count the fill and credit
 ports from ``u_fill.hold_data[0]``. The sign-off reads them after its
 extraction and counts from ``u_il.places[1].entry[30]``, whose clock arrives
 3.0 ps earlier at FF. Every port end therefore loses 3.03 to 3.08 ps in the
-sign-off's own timing, and the register and macro ends lose 0.01 to 0.06 ps.
+sign-off's own timing, and the register and macro ends move by 0.06 ps at most.
 The sign-off's report of the worst end reads (ns)::
 
     0.0927 ^ u_il.places[1].entry[30]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
