@@ -44,4 +44,5 @@ make signoff 1.1, base    top   sign-off      +194.7   0        +9.2      --    
 make signoff 1.1, rev.    lane  sign-off      +89.7    0        +5.8      --                0   3,069      *make signoff of release 1.1 at commit cce7ac9*
 make signoff 1.1, rev.    top   sign-off      +194.7   0        +9.2      --                0   2,809      *Revision on release 1.1's base*
 lane power and drop 1.1   lane  sign-off      --       --       --        --                --  3,069      *Lane power and static drop from the sign-off*
+lane hold margin, 1.1     lane  sign-off      +89.7    0        +5.8      --                0   3,069      *Lane hold margin from global route to sign-off*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================
