@@ -41,6 +41,19 @@ $(ECO_TOP)/keys/6_final_gds: $(ECO_TOP)/6_final.def $(GDS_$(TOP)) flow/common/gd
 eco-top: $(ECO_TOP)/6_final.gds
 eco-top-eco: $(ECO_TOP)/7_1_eco.odb
 
+# where the request port buffers stand and how the request ports time, one corner a session
+REQUEST_REPORT_DB ?= $(ECO_TOP)/6_final.odb
+REQUEST_REPORT_FOLDER ?= $(ECO_TOP)/reports
+request_report = REPORT_CORNER=$(1) REPORT_INPUT=$(REQUEST_REPORT_DB) REPORT_SPEF=$(dir $(REQUEST_REPORT_DB))6_final.spef \
+	REPORT_SDC=eco/constraints/wfe_top.sdc REPORT_LIBS="$(REVISION_LIBS_TOP_$(1))" \
+	$(call layout,eco/request_report.tcl,$(REQUEST_REPORT_FOLDER)/request_$(1).rpt) && grep '^request report' $(REQUEST_REPORT_FOLDER)/request_$(1).rpt
+.PHONY: eco-request-report
+eco-request-report: private THREADS = $(CHECK_THREADS)
+eco-request-report:
+	@mkdir -p $(REQUEST_REPORT_FOLDER)
+	@$(call request_report,slow)
+	@$(call request_report,fast)
+
 # the lane needs no change: its revision is a copy of the base, signed off under the revision's configuration
 ECO_LANE = $(ECO_BUILD)/$(LANE)
 ECO_LANE_FILES = $(addprefix $(ECO_LANE)/6_final.,odb def v spef gds)
