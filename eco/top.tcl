@@ -82,12 +82,25 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-set core [$block getCoreArea]
-set row_y [microns [$core yMin]]
+
+# The detailed placer keeps a cell out of every region whose group it is not in, and the request registers' region
+# in the south-west corner holds the new pins. Outside that group a buffer lands above the region, 25 um and more
+# from its pin, so each buffer joins the group of the region under its pin.
+set row_y [[$block getCoreArea] yMin]
+set joined 0
 foreach bterm $ports buffer $buffers {
-    set pin_x [microns [expr {([[pin_box $bterm] xMin] + [[pin_box $bterm] xMax]) / 2}]]
-    $buffer setLocation [expr {round($pin_x * $dbu)}] [expr {round($row_y * $dbu)}]
+    set pin_x [expr {([[pin_box $bterm] xMin] + [[pin_box $bterm] xMax]) / 2}]
+    $buffer setLocation $pin_x $row_y
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$pin_x >= [$box xMin] && $pin_x < [$box xMax] && $row_y >= [$box yMin] && $row_y < [$box yMax]} {
+                [lindex [$region getGroups] 0] addInst $buffer
+                incr joined
+            }
+        }
+    }
 }
+puts "port buffers in a region's group: $joined"
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
