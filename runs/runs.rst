@@ -41,4 +41,5 @@ make signoff 1.1, base    lane  sign-off      +89.7    0        +5.8      --    
 make signoff 1.1, base    top   sign-off      +194.7   0        +9.2      --                0   2,809      *make signoff of release 1.1 at commit cce7ac9*
 make signoff 1.1, rev.    lane  sign-off      +89.7    0        +5.8      --                0   3,069      *make signoff of release 1.1 at commit cce7ac9*
 make signoff 1.1, rev.    top   sign-off      +194.7   0        +9.2      --                0   2,809      *Revision on release 1.1's base*
+request buffers at pins   top   GDS           +186.6   0        +10.4     --                0   2,809      *Request port buffers beside their pins*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================
