@@ -16,9 +16,8 @@ Cause
 The rows under the new pins were not full. In the release's ``7_1_eco``
 database, after ``remove_fillers``, the rows at x 1.08 to 60 um and y 1.08
 to 21.6 um held only their taps and 95 other cells, most of them request
-registers. The placer's warning named no reason::
-
-    [WARNING DPL-9537] On the routed layout 66 cell(s) moved over 12 rows, output5848 by 37.5 um, since no place was free nearer. Check the timing after the route.
+registers. The detailed placer warned only that it had found no free place
+nearer, without naming a cause.
 
 The base floorplan keeps the request registers in the inclusive region
 ``request_registers`` (x 1.08 to 69.08 um, y 1.08 to 25.08 um), and the
