@@ -14,9 +14,9 @@ Cause
 -----
 
 The rows under the new pins were not full. In the release's ``7_1_eco``
-database, after ``remove_fillers``, the rows at x 1.08 to 60 um and y 1.08
-to 21.6 um held only their taps and 95 other cells, most of them request
-registers. The detailed placer warned only that it had found no free place
+database, after ``remove_fillers``, the rows at x 1.08 to 60 um below
+y = 25 um held 193 taps and 95 other cells (65 of them registers), and the
+50 rows below y = 14.6 um held taps alone. The detailed placer warned only that it had found no free place
 nearer, without naming a cause.
 
 The base floorplan keeps the request registers in the inclusive region
