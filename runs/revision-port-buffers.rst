@@ -16,8 +16,8 @@ Cause
 The rows under the new pins were not full. In the release's ``7_1_eco``
 database, after ``remove_fillers``, the rows at x 1.08 to 60 um below
 y = 25 um held 193 taps and 95 other cells (65 of them registers), and the
-50 rows below y = 14.6 um held taps alone. The detailed placer warned only that it had found no free place
-nearer, without naming a cause.
+50 rows below y = 14.6 um held taps alone. The detailed placer warned only
+that it had found no free place nearer, without naming a cause.
 
 The base floorplan keeps the request registers in the inclusive region
 ``request_registers`` (x 1.08 to 69.08 um, y 1.08 to 25.08 um), and the
@@ -47,9 +47,8 @@ Result
 
 The before column is the release 1.1 revision, from the build of *make
 signoff of release 1.1 at commit cce7ac9*, and the after column the build of
-commit 7420370. Both were read by ``make
-eco-request-report`` (``eco/request_report.tcl``, commit eb62fa4) with the
-router's timer, one corner a session, from the final database, its
+commit 7420370. Both were read by ``make eco-request-report``
+(``eco/request_report.tcl``, commit eb62fa4) with the router's timer, one corner a session, from the final database, its
 extracted SPEF and ``eco/constraints/wfe_top.sdc``. Distance is centre to
 centre, along x plus along y. Slew is the worse of rise and fall. The moved
 count comes from the revision disturbance check, run on each build. The
