@@ -24,7 +24,15 @@ Views
 
 Every revision's folder holds the same files. ``MANIFEST.rst`` in the
 folder lists each file with its size and sha256, the commit it was built
-from, the port reading and the sign-off verdicts.
+from, the port reading and the sign-off verdicts. The manifest also reads
+the checkout: a checkout that differs from its commit, by a changed or an
+untracked file, is named with ``-dirty``, gives a ``FAIL tree`` line and
+fails the hand-off. ``make bad-handoff-tree`` clones the last commit, reads
+the clone, changes one file in it and reads it again (at commit e6ea83b)::
+
+    PASS tree: clean checkout of commit e6ea83bca5f0614ef137651ee8c17344be0006c6
+    FAIL tree: 1 changed or untracked against commit e6ea83bca5f0614ef137651ee8c17344be0006c6: README.md
+    the check failed on its bad input
 
 =================== ================================================ =========================================
 view                files                                            origin

@@ -158,13 +158,13 @@ placement and its equivalence with the RTL; the top through placement; the
 early sign-off on both placed designs; and the project's own checks of the
 placed designs. `make model` runs the protocol models (outside CI).
 
-`make signoff` runs `make signoff-base` and then `make signoff-revision`,
-and goes on past a failing step, failing at the end. The first rebuilds
-both levels from the RTL to GDS and the lane's views, runs the whole
-sign-off at each level, the own checks, the flat timing of the tile, the
-scan shift of the final netlists and the lane's own static drop. The second
-makes the revision from the base's routed databases (`make eco`), runs the
-whole sign-off of both levels under the revision's configurations
+`make signoff` runs `make signoff-base`, `make signoff-revision` and
+`make records`, and goes on past a failing step, failing at the end. The
+first rebuilds both levels from the RTL to GDS and the lane's views, runs
+the whole sign-off at each level, the own checks, the flat timing of the
+tile and the scan shift of the final netlists. The second makes the
+revision from the base's routed databases (`make eco`), runs the whole
+sign-off of both levels under the revision's configurations
 (`signoff/wfe_lane_eco.toml`, `signoff/wfe_top_eco.toml`), the revision's
 own checks (`make checks-revision`: clock arrivals, disturbance counts,
 pins), its flat timing, and builds the hand-off views of both revisions
@@ -172,9 +172,13 @@ pins), its flat timing, and builds the hand-off views of both revisions
 the top (lanes merged) and of the lane, final netlists, SPEF per corner,
 the top's and the lane's LEF and Liberty (slow, typical, fast), SDC by mode
 that needs no sign-off SDC script, the sign-off reports and a manifest.
-`make -n signoff` prints the steps and runs none. Nothing built is
-committed. `make run-pictures` draws the pictures above from the final
-DEFs.
+Until the manifests are written, the run writes only under `build/`, so
+each manifest names the commit of a clean checkout. The manifest fails on
+a checkout that differs from its commit (`make bad-handoff-tree` shows
+it). `make records` then copies the main sign-off figures into
+`runs/signoff.csv` (`runs/figures.py`) and the layout pictures, drawn into
+`build/pictures/`, into `runs/`. `make -n signoff` prints the steps and
+runs none. Nothing built is committed.
 
 The project needs the machine's `signoff` command, the synthesis,
 place-and-route, simulation and equivalence tools named with their versions
