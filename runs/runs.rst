@@ -7,10 +7,14 @@ the stage reached, unless the row names a sign-off run. Overflow is what
 global routing left over the adjusted capacity, and DRC the router's count
 after detailed routing. Area is the standard cells' area. A dash is a figure
 that the run did not produce. ``signoff.csv`` holds the main figures of the
-last whole sign-off of each configuration. ``make records`` writes it with
-``runs/figures.py`` from the runs' reports, as the last step of ``make
-signoff``, after the hand-off manifests have read the tree. It carries the
-same rows as the sign-off command's own ``--record``.
+last whole sign-off of each configuration. Each whole sign-off run compares
+its own figures with this file (its ``record`` check, within 2%), so a
+commit carries the figures that its build must reproduce. ``make records``
+writes the file again with ``runs/figures.py`` from the runs' reports, as
+the last step of ``make signoff``, after the hand-off manifests have read
+the tree. It carries the same rows as the sign-off command's own
+``--record``, which ``make signoff`` no longer uses because it would change
+the committed tree during the run.
 
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================
 run                       level stage reached WNS (ps) TNS (ps) hold (ps) overflow (tracks) DRC area (um2) record

@@ -9,6 +9,7 @@ wfe_lane,excepted_endpoints,0
 wfe_lane,exceptions,2
 wfe_lane,hold_slack_ns,0.005779
 wfe_lane,period_ns,1.25
+wfe_lane,power_mw,24.2187
 wfe_lane,setup_slack_ns,0.089703
 wfe_lane,synth_cells,15349
 wfe_lane,timed_endpoints,18838
@@ -23,6 +24,7 @@ wfe_lane_eco,excepted_endpoints,0
 wfe_lane_eco,exceptions,2
 wfe_lane_eco,hold_slack_ns,0.005779
 wfe_lane_eco,period_ns,1.25
+wfe_lane_eco,power_mw,24.2187
 wfe_lane_eco,setup_slack_ns,0.089703
 wfe_lane_eco,synth_cells,15349
 wfe_lane_eco,timed_endpoints,18838
@@ -38,7 +40,7 @@ wfe_top,exceptions,9
 wfe_top,hold_slack_ns,0.009218
 wfe_top,max_delays_ns,1.25
 wfe_top,period_ns,1.25
-wfe_top,power_mw,141.987
+wfe_top,power_mw,142.061
 wfe_top,setup_slack_ns,0.194726
 wfe_top,synth_cells,12481
 wfe_top,timed_endpoints,19068
