@@ -112,9 +112,16 @@ exceptions, clocks, constrained and sdc passed.
 Not checked
 -----------
 
-The other sign-off groups were not run on this build: ``frozen``,
-``placement``, ``routing``, ``antenna``, ``drc``, ``lvs``, ``levels`` and the
-rest. The new ``GROUPS`` entry has therefore not been judged by ``frozen``,
-and the router's own check (0 violations, 0 antenna violations) is the only
-reading of the rerouted nets. The hand-off views of the revision were not
+Besides the timing group, the sign-off's ``frozen`` and ``placement`` checks
+were run on this build (``--only frozen,placement``), with the new
+``GROUPS`` entry in the DEF::
+
+    PASS  placement    4 of 4 items passed, 71 s
+    PASS  frozen       7 of 7 items passed, 151 s
+            note: pins: frozen.except allows 66 changes
+
+The other groups (``routing``, ``drc``, ``lvs``, ``levels`` and the rest)
+were left to the whole sign-off of *make signoff of release 1.2*, and the
+router's own check (0 violations, 0 antenna violations) is the reading of the
+rerouted nets before it. The hand-off views of the revision were not
 built again. The base's request port buffers keep their 30 um distance.
