@@ -50,4 +50,8 @@ make signoff 1.1, rev.    top   sign-off      +194.7   0        +9.2      --    
 lane power and drop 1.1   lane  sign-off      --       --       --        --                --  3,069      *Lane power and static drop from the sign-off*
 lane hold margin, 1.1     lane  sign-off      +89.7    0        +5.8      --                0   3,069      *Lane hold margin from global route to sign-off*
 request buffers at pins   top   GDS           +186.6   0        +10.4     --                0   2,809      *Request port buffers beside their pins*
+make signoff 1.2, base    lane  sign-off      +89.7    0        +5.8      --                0   3,069      *make signoff of release 1.2 at commit acdb07c*
+make signoff 1.2, base    top   sign-off      +194.7   0        +9.2      --                0   2,809      *make signoff of release 1.2 at commit acdb07c*
+make signoff 1.2, rev.    lane  sign-off      +89.7    0        +5.8      --                0   3,069      *make signoff of release 1.2 at commit acdb07c*
+make signoff 1.2, rev.    top   sign-off      +194.7   0        +9.2      --                0   2,809      *make signoff of release 1.2 at commit acdb07c*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================

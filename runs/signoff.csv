@@ -56,8 +56,8 @@ wfe_top_eco,exceptions,9
 wfe_top_eco,hold_slack_ns,0.009218
 wfe_top_eco,max_delays_ns,1.25
 wfe_top_eco,period_ns,1.25
-wfe_top_eco,power_mw,141.986
+wfe_top_eco,power_mw,142.061
 wfe_top_eco,setup_slack_ns,0.194726
 wfe_top_eco,synth_cells,12481
 wfe_top_eco,timed_endpoints,19068
-wfe_top_eco,wire_length_um,278896
+wfe_top_eco,wire_length_um,278707
