@@ -7,16 +7,18 @@ It contains its four walk lanes (``wfe_lane``, instances ``u_lane0`` to
 the top's outline. The ports and registers are specified in *Rockrose-WFE
 tile: interface*, and the floorplan and budgets are derived in
 *Rockrose-WFE tile: implementation plan*. These notes give what chip
-integration reads from the built views of release 1.1. They cover two
-revisions. The base is the routed tile of commit cce7ac9, with each lane's
+integration reads from the built views of release 1.2. They cover two
+revisions. The base is the routed tile of commit acdb07c, with each lane's
 node buffer in two banks. The revision (ECO) moves the request pins to the
 south edge and raises two port budgets. Its lanes are copies of the base's,
 unchanged.
 
 Each figure below names the view or run that it was read from. The views
 are those that ``make handoff`` writes to ``build/handoff/base/`` and
-``build/handoff/eco/``, as built in *make signoff of release 1.1 at commit
-cce7ac9*. Release 1.0's views (a 252.018 x 378 um top) are described by
+``build/handoff/eco/``, as built in *make signoff of release 1.2 at commit
+acdb07c*. Release 1.2's base is laid out exactly as release 1.1's (commit
+cce7ac9), and its revision differs in the places of the 66 request port
+buffers alone. Release 1.0's views (a 252.018 x 378 um top) are described by
 this document at commit f3e2549.
 
 Views
@@ -225,8 +227,10 @@ At the largest tabulated input transition the top's ``clk`` latency at slow
 is 261.7 / 347.4 ps. The revision's slow model gives 104.8 ps at the lanes'
 clock pins to 334.7 ps at the latest register (its latency report). Its
 clock tree is the base's, and the revision's clock arrivals are within
-0.78 ps of the base at every flop and macro clock pin (*Revision on release
-1.1's base*).
+0.27 ps (slow) and 0.17 ps (fast) of the base at every flop and macro clock
+pin (*make signoff of release 1.2 at commit acdb07c*). Its request port
+buffers stand 1.3 to 1.5 um from their pins (*Request port buffers beside
+their pins*).
 
 Resets
 ------
@@ -297,14 +301,14 @@ because the abstract blocks M1 to M7.
 
 The specification's 3% static IR drop is shared as 1.5% for the top and
 1.5% for the lane, because their drops add (``ir_drop_pct`` in each
-level's sign-off limits). The sign-off cannot compute the lane's power and
-drop in release 1.1 (see below), so the lane's figure is the project's own
-estimate: 0.88% on VSS and 0.81% on VDD, which reads high because it draws
-each macro's current at one node. The top's worst rail dropped 0.77% in the
-sign-off of the base, with each lane counted at 24.2 mW, so the two add to
-1.65%. The drops were computed with the specification's macro powers of
-6 mW for each 256x128 SRAM, 4 mW for each 256x64 bank and 1.5 mW for each
-32x46 SRAM, with ideal supplies at the level's own pins.
+level's sign-off limits). The lane's worst rail dropped 0.49% (``VDD``;
+``VSS`` 0.45%) and the top's 0.77% (``VDD``; ``VSS`` 0.48%) in the sign-off
+of both revisions, so the two add to 1.26%. The lane's workload power is
+24.22 mW, and the top counts each lane with that figure of the lane's own
+run, for 142.1 mW in all. The drops were computed with the specification's
+macro powers of 6 mW for each 256x128 SRAM, 4 mW for each 256x64 bank and
+1.5 mW for each 32x46 SRAM, added to the SRAMs' Liberty power, with ideal
+supplies at the level's own pins.
 
 Port reading
 ------------
@@ -326,23 +330,9 @@ level's report is missing, when it judged another design, or when the
 GDS it judged is not the one handed off. A report of any verdict is
 handed on as it stands, and ``MANIFEST.rst`` lists each verdict.
 
-Every level of both revisions gave SIGNOFF OPEN: the lane for its power
-and static drop, the top because its ``levels`` check reads the lane's open
-run. The design is not signed off while any row of ``signoff/pending``
-stands, whatever the verdicts say. The list holds two rows, both of the
-lane.
-
-================================= =================================================================
-row                               miss
-================================= =================================================================
-``wfe_lane*:power``               not computed: the locked lane limits name a power for
-                                  ``fakeram_256x128``, which the two-bank lane does not hold
-``wfe_lane*:ir``                  not judged, for the same cause; the own check reads 0.88%
-================================= =================================================================
-
-The top's power and drop count each lane at 24.2 mW, the lane's total from
-its own static drop check. The handed-off lane is the one that these rows
-describe.
+Every level of both revisions gave SIGNOFF PASS, and the pending list is
+empty, so the handed-off tile is signed off. The verdicts are those of
+*make signoff of release 1.2 at commit acdb07c*.
 
 Not read
 --------

@@ -12,35 +12,32 @@ port and APB registers). It is built in ASAP7 at 800 MHz.
 <img src="runs/wfe_top_layout.png" alt="wfe_top routed, the four lanes on the east side" width="200">
 <img src="runs/wfe_lane_layout.png" alt="wfe_lane routed, the two node buffer banks at the west edge" width="360">
 
-**Status.** Release 1.1 is declared at commit cce7ac9. `make signoff`, run
-once as one command on a clean checkout of that commit with nothing built
-before it, built both levels from the RTL to GDS, signed off the base and
-the revision at both levels, ran the own checks and the flat timing of the
-tile, and built the hand-off views of both revisions in 120.5 minutes
-(*make signoff of release 1.1 at commit cce7ac9*). Every level of both
-revisions gave **SIGNOFF OPEN**: the lane for its power and static drop,
-which the sign-off cannot compute on the two-bank lane because the locked
-lane limits still name a power for a `fakeram_256x128` that the lane no
-longer holds, and the top for its `levels` check, which reads the lane's
-open run. Both lane rows stand in `signoff/pending`, and the own static
-drop check stands in for the lane's drop (0.81% and 0.88% against 1.5%).
-Every own check passes. While those rows stand, the design is **not signed
-off**. RTL freeze is declared at commit e590d63, the last change under
-`rtl/`, which holds the node buffer in two banks.
+**Status.** Release 1.2 is declared at commit acdb07c, and the design is
+**signed off**. `make signoff`, run once as one command on a clean checkout
+of that commit with nothing built before it, built both levels from the RTL
+to GDS, signed off the base and the revision at both levels, ran the own
+checks and the flat timing of the tile, and built the hand-off views of both
+revisions in 92.0 minutes (*make signoff of release 1.2 at commit
+acdb07c*). Every level of both revisions gave **SIGNOFF PASS**, the pending
+list is empty, and every own check passes. Both hand-off manifests name the
+clean commit acdb07c. RTL freeze stands at commit e590d63: release 1.2
+changed nothing under `rtl/`.
 
-Release 1.0 (commit f3e2549) stays buildable, with its figures in its own
-records (*make signoff of the base at commit d57a2be*, *make signoff of
-both revisions, commits d57a2be and f3e2549*). After it and before release
-1.1's work, three commits changed records and documents only (the third
-review of the plan, the records of its `make signoff`, this README and the
-integration notes). A fourth, 76805c3, changed wording in the hand-off
-scripts: two comments in `handoff/sdc.tcl`; in `handoff/handoff.mk` two
-comments, the failure message of the stand-alone SDC check (now `leans on
-the sign-off SDC script`) and one sentence of the manifest's notes; and the
-same words in this README, the integration notes and *Hand-off views, first
-build*. It changed no command, check or built view. The commits after
-cce7ac9 change records and documents only (the checks' notes, the plan's
-cell counts, the integration notes, the run records and this README).
+Release 1.2 differs from release 1.1 in the lane limits, which now name a
+power only for the macros that the lane holds, so the sign-off judges the
+lane's power and static drop itself; in the top, which takes each lane's
+power from the lane's own run; in the revision, whose request port buffers
+now stand beside their new pins; and in `make signoff`, which keeps the
+committed tree unchanged until the manifests are written. The commits after
+acdb07c change records and documents only.
+
+Release 1.1 (commit cce7ac9) stays buildable. It was judged against the
+earlier lane limits, which named a power for a `fakeram_256x128` that the
+two-bank lane does not hold, so every level of it was open
+(*make signoff of release 1.1 at commit cce7ac9*). Release 1.0 (commit
+f3e2549) stays buildable, with its figures in its own records (*make
+signoff of the base at commit d57a2be*, *make signoff of both revisions,
+commits d57a2be and f3e2549*).
 
 The documents are in `doc/`: *Rockrose-WFE tile: implementation plan*
 (formats, pipelines, clocks, floorplan, budgets), *Rockrose-WFE tile:
@@ -51,7 +48,7 @@ The tools and the steps that each runs are in `tools/README.rst`.
 
 ## Targets and results
 
-Figures come from *make signoff of release 1.1 at commit cce7ac9* unless the
+Figures come from *make signoff of release 1.2 at commit acdb07c* unless the
 row says otherwise. *Sign-off* is the whole `signoff run` of that level,
 and its figures are in `runs/signoff.csv`. *Checks* are the project's own
 (`checks/`), on the placed databases unless the row says otherwise. SRAM
@@ -63,15 +60,16 @@ the specification's macro powers, so those figures are estimates.
 | core clock at SS, 0.63 V, 100 C | 1,250 ps, setup slack >= 0 | +89.7 ps | +194.7 ps | +194.7 ps | +80.4 / +80.4 ps flat | sign-off; flat timing |
 | hold at FF (and SS, TT) | slack >= 0 | +5.8 ps | +9.2 ps | +9.2 ps | +8.6 / +8.6 ps flat | sign-off; flat timing |
 | scan shift mode at 100 MHz, setup | slack >= 0 | +5,425 ps | +447.3 ps | +447.3 ps | +438.8 / +438.8 ps flat | sign-off; flat timing |
-| response in (revision 680 ps) | slack >= 0 | | +460.5 ps at 500 ps | +280.5 ps at 680 ps | | flow timing (*Revision on release 1.1's base*) |
-| interaction lists out (revision 625 ps) | slack >= 0 | 685 ps budget from the start | +485.8 ps at 500 ps | +360.8 ps at 625 ps | | flow timing |
-| request pins | west third of the south edge (revision) | | west edge, M4 | 66 on M5, x 8.1 to 33.0 um of 68.8 um | | checks (revision pins) |
-| clock arrivals of the revision | within 5 ps of the base | 0.00 ps | | 0.78 ps (slow), 0.39 ps (fast) | | checks (revision clocks) |
+| response in (revision 680 ps) | slack >= 0 | | +460.5 ps at 500 ps | +280.5 ps at 680 ps | | flow timing of release 1.1 (*Revision on release 1.1's base*); sign-off slack in 1.2 |
+| interaction lists out (revision 625 ps) | slack >= 0 | 685 ps budget from the start | +485.8 ps at 500 ps | +360.8 ps at 625 ps | | flow timing of release 1.1; sign-off slack in 1.2 |
+| request pins | west third of the south edge (revision) | | west edge, M4 | 66 on M5, x 8.1 to 33.0 um of 68.8 um; port buffers 1.3 to 1.5 um from their pins | | checks (revision pins); *Request port buffers beside their pins* |
+| clock arrivals of the revision | within 5 ps of the base | 0.00 ps | | 0.27 ps (slow), 0.17 ps (fast) | | checks (revision clocks) |
 | instances changed by the revision | 3% of each level | 0 of 18,836 | | 66 moved of 24,914 (0.26%), clock tree unchanged | | checks (revision disturbance) |
 | uncertainty, port budgets, 5% derates | as locked | applied | applied | applied, revised budgets judged | | sign-off sdc, constrained |
 | clock skew | 100 ps | 26.2 ps | 33.3 ps | 33.3 ps | 59.9 ps flat, both | sign-off; flat timing |
 | clock insertion delay | 595 ps | 173 ps | 318 ps | 318 ps | 358 ps flat (late), both | sign-off; flat timing |
-| static IR drop per rail | 3% (1.5% a level) | **not judged by the sign-off** (open); own check 0.88% | 0.77% (lanes at 24.2 mW) | 0.77% | | sign-off ir; checks (static drop) |
+| static IR drop per rail | 3% (1.5% a level) | 0.49% (VDD), 0.45% (VSS) | 0.77% (VDD), 0.48% (VSS) | same | lane and top add to 1.26% | sign-off ir |
+| power (workload, TT) | | 24.22 mW | 142.1 mW (lanes at their own 24.22 mW) | same | | sign-off power |
 | SLVT share of cells | 35% | 2.9% | 0.1% | | 2.3% | checks (placed) |
 | lane visit loop (8 units) | 7 cycles | 7 | | | | testbench workload |
 | response flit to interaction-list entry | 12 cycles | | | | 10 | testbench workload |
@@ -95,26 +93,19 @@ two banks*).
 
 ## Closed and open
 
-Closed in release 1.1: the node buffer in two banks behind its wrapper, with
-the bench unchanged and the lane's netlists proved equal to the RTL; the
-lane at 53% in 8,100 um2, 2:1, routed clean with met timing (*Lane
-floorplan with the node buffer in two banks*); the top around the smaller
-lanes at 1.504:1 (*Top around the two-bank lanes*); the top's hold buffers
-sorted by class, with the chain order fixed along the clock tree and the
-kit's hold cells in hold repair, 1,497 hold buffers in release 1.0 and 987
-now (*Hold buffers of the top by class*); the revision rebuilt on the new
-base with its own checks passing (*Revision on release 1.1's base*); the
-plan's change and its fourth review, R4-1 to R4-12 (*Rockrose-WFE tile:
-design review*); `make signoff` as one command; `make -n signoff` now runs
-nothing.
+Closed in release 1.2: the lane's power and static drop judged by the
+sign-off (24.22 mW; 0.49% and 0.45% of 1.5%), with the own stand-in drop
+check removed from `make signoff` and compared with the sign-off's (*Lane
+power and static drop from the sign-off*); the top on the lanes' own power
+in both revisions; hand-off manifests that name the clean release commit and
+fail on a changed checkout; the revision's request port buffers beside their
+pins (*Request port buffers beside their pins*); the final top's hold
+buffers sorted by class (*Hold buffers of the top by class*, Release 1.1) and
+the lane's hold margin traced from the last repair to sign-off (*Lane hold
+margin from global route to sign-off*); one clean `make signoff` with every
+level at SIGNOFF PASS.
 
-Open:
-
-| item | figure | cause |
-|---|---|---|
-| lane power (`wfe_lane*:power`) | not computed | The locked lane limits keep `macro_mw.fakeram_256x128 = 6.0` from the one-macro node buffer, and the sign-off computes power only when every macro so named is in the layout. The two-bank lane holds none, so the check cannot run. The top takes the lane's 24.2 mW from the own check. |
-| lane static drop (`wfe_lane*:ir`) | not judged by the sign-off; own check 0.81% (VDD), 0.88% (VSS) | the same cause; the own check draws each macro's current at one node and read release 1.0's lane (1.10% by the sign-off) as 1.84% |
-| top `levels` | the lane's run is open | follows from the two lane rows, in both revisions |
+Open: nothing on the pending list.
 
 Weaknesses that stand, with their reasons in the records:
 
@@ -125,8 +116,8 @@ Weaknesses that stand, with their reasons in the records:
 * The lane's rtl proof leaves 136 compare points (sums in the test units) to
   20,000 random cycles.
 * SRAM paths rest on typical-only views, and power and IR drop on the
-  specification's macro powers. The top counts each lane at the 24.2 mW of
-  the lane's own check.
+  specification's macro powers and the SRAMs' Liberty. The drop is static,
+  with ideal supplies at each level's pins.
 * The top's global routing ends with 7 tracks of overflow at the tag
   macro's pin face, which the router clears (0 violations); the figure moves
   with the synthesized netlist (*Top around the two-bank lanes*).
@@ -137,15 +128,14 @@ Weaknesses that stand, with their reasons in the records:
   though met. The loss from the last repair to sign-off reaches 10.0 ps, and
   3 ps of it comes from the flow and the sign-off counting the port budgets
   from different registers (*Lane hold margin from global route to
-  sign-off*).
+  sign-off*). The flow was not changed for it.
 * `req_ready` is not registered at its pin; it meets its 600 ps budget with
   224 ps to spare.
-* In the revision the request port buffers stand 25 to 40 um from their new
-  pins, because the rows along the south edge are full.
+* In the base the request port buffers stand about 30 um from their west-edge
+  pins, kept out of the request registers' region as the revision's were
+  (*Request port buffers beside their pins*). The base is frozen.
 * The hand-off SPEF of each corner is a copy of one extraction, since the
-  kit has one set of extraction rules here. The hand-off manifests carry
-  `-dirty`, because the sign-off's `--record` and the pictures rewrite
-  committed files during `make signoff`.
+  kit has one set of extraction rules here.
 * The cell counts lie below the specification's estimates. No function was
   added to reach them (*Sizing: opening-test units per lane*).
 
