@@ -29,8 +29,8 @@ tile                                            119,000      73,836       21 (es
 ============ ============ ===================== ============ ============ ===========================
 
 The measured counts are the synthesized netlists' cells at the frozen RTL,
-as the sign-off counts them (runs: *make signoff of release 1.1 at commit
-cce7ac9*). They lie below the estimates because each
+as the sign-off counts them (runs: *make signoff of release 1.2 at commit
+acdb07c*, the same as release 1.1's). They lie below the estimates because each
 opening-test unit builds its three squares from symmetric partial products,
 and because the stacks, valid bits and queues came out smaller than planned
 (runs: *Sizing: opening-test units per lane*). No logic was added to reach
