@@ -17,7 +17,19 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# the sign-off SDC script's folder, and the folders of the files that the constraints source
+set sdc_dirs {-read_dir /opt/signoff}
+if {[info exists ::env(SYNTH_SDC_DIRS)]} {
+    foreach dir $::env(SYNTH_SDC_DIRS) {
+        lappend sdc_dirs -read_dir $dir
+    }
+}
+read_sdc {*}$sdc_dirs $::env(SYNTH_SDC)
+
+# the share of the clock period that synthesis aims at, where a speed grade sets one (else the whole period)
+if {[info exists ::env(SYNTH_PERIOD_SHARE)] && $::env(SYNTH_PERIOD_SHARE) ne ""} {
+    set_layout_estimate -figures [list aim $::env(SYNTH_PERIOD_SHARE)]
+}
 
 file mkdir $::env(SYNTH_REPORTS)
 synthesize -stages $::env(SYNTH_STAGES)
