@@ -57,23 +57,30 @@ signoff:
 	$(MAKE) signoff-revision || touch $(SIGNOFF_OUT)/signoff.failed
 	$(MAKE) records || touch $(SIGNOFF_OUT)/signoff.failed
 	test ! -e $(SIGNOFF_OUT)/signoff.failed
-signoff-base: lane-gds lane-views top-gds run-pictures
+signoff-base: lane-gds lane-views top-gds run-pictures $(GRADE_DESIGNS)
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/base.failed
-	$(SIGNOFF) run signoff/wfe_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe_lane || touch $(SIGNOFF_OUT)/base.failed
-	$(SIGNOFF) run signoff/wfe_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe_top || touch $(SIGNOFF_OUT)/base.failed
+	$(SIGNOFF) run signoff/$(CONFIG_LANE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(CONFIG_LANE) || touch $(SIGNOFF_OUT)/base.failed
+	$(SIGNOFF) run signoff/$(CONFIG_TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(CONFIG_TOP) || touch $(SIGNOFF_OUT)/base.failed
 	$(MAKE) checks checks-final || touch $(SIGNOFF_OUT)/base.failed
 	test ! -e $(SIGNOFF_OUT)/base.failed
 signoff-revision: eco $(PICTURES)/wfe_top_eco_layout.png
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/revision.failed
-	$(SIGNOFF) run signoff/wfe_lane_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe_lane_eco || touch $(SIGNOFF_OUT)/revision.failed
-	$(SIGNOFF) run signoff/wfe_top_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/wfe_top_eco || touch $(SIGNOFF_OUT)/revision.failed
+	$(SIGNOFF) run signoff/$(CONFIG_LANE)_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(CONFIG_LANE)_eco || touch $(SIGNOFF_OUT)/revision.failed
+	$(SIGNOFF) run signoff/$(CONFIG_TOP)_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(CONFIG_TOP)_eco || touch $(SIGNOFF_OUT)/revision.failed
 	$(MAKE) checks-revision check-flat-timing-revision || touch $(SIGNOFF_OUT)/revision.failed
 	$(MAKE) handoff || touch $(SIGNOFF_OUT)/revision.failed
 	test ! -e $(SIGNOFF_OUT)/revision.failed
 
+# the 900 MHz grade, whole, in its own build folder (grade/900/grade.mk)
+.PHONY: signoff-900
+signoff-900:
+	$(MAKE) GRADE=900 BUILD=build/900 signoff
+
 # the run's figures and pictures go into runs/ only after the hand-off manifests have read the tree
-SIGNOFF_NAMES = wfe_lane wfe_lane_eco wfe_top wfe_top_eco
+SIGNOFF_NAMES = $(CONFIG_LANE) $(CONFIG_LANE)_eco $(CONFIG_TOP) $(CONFIG_TOP)_eco
 .PHONY: records
 records:
 	$(PYTHON) runs/figures.py $(SIGNOFF_OUT) runs/signoff.csv $(SIGNOFF_NAMES)
-	cp $(RUN_PICTURES) $(PICTURES)/wfe_top_eco_layout.png runs/
+	cp $(PICTURES)/wfe_lane_layout.png runs/$(CONFIG_LANE)_layout.png
+	cp $(PICTURES)/wfe_top_layout.png runs/$(CONFIG_TOP)_layout.png
+	cp $(PICTURES)/wfe_top_eco_layout.png runs/$(CONFIG_TOP)_eco_layout.png

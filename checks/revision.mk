@@ -8,14 +8,14 @@ REVISION_BASE_TOP_DB ?= $(BUILD)/$(TOP)/6_final.odb
 REVISION_TOP_DB ?= $(BUILD)/eco/$(TOP)/6_final.odb
 REVISION_BASE_TOP_SPEF ?= $(dir $(REVISION_BASE_TOP_DB))6_final.spef
 REVISION_TOP_SPEF ?= $(dir $(REVISION_TOP_DB))6_final.spef
-REVISION_BASE_TOP_SDC ?= constraints/wfe_top.sdc
-REVISION_TOP_SDC ?= eco/constraints/wfe_top.sdc
+REVISION_BASE_TOP_SDC ?= $(SDC_$(TOP))
+REVISION_TOP_SDC ?= $(ECO_SDC)
 REVISION_BASE_LANE_DB ?= $(BUILD)/$(LANE)/6_final.odb
 REVISION_LANE_DB ?= $(BUILD)/eco/$(LANE)/6_final.odb
 REVISION_BASE_LANE_SPEF ?= $(dir $(REVISION_BASE_LANE_DB))6_final.spef
 REVISION_LANE_SPEF ?= $(dir $(REVISION_LANE_DB))6_final.spef
-REVISION_BASE_LANE_SDC ?= constraints/wfe_lane.sdc
-REVISION_LANE_SDC ?= constraints/wfe_lane.sdc
+REVISION_BASE_LANE_SDC ?= $(SDC_$(LANE))
+REVISION_LANE_SDC ?= $(SDC_$(LANE))
 
 # one corner a session; the top reads the lanes as their timing views
 REVISION_LIBS_LANE_slow = $(LVT_SLOW_LIBS) $(SLVT_SLOW_LIBS) $(SRAM_LIBS)
@@ -66,7 +66,7 @@ revision_pins = mkdir -p $(1) && rm -f $(1)/*.log && status=0; \
 check-flat-timing-revision:
 	@$(MAKE) --no-print-directory check-flat-timing FLAT_BUILD=$(CHECK_BUILD)/flat-revision FLAT_TOP_NETLIST=$(BUILD)/eco/$(TOP)/6_final.v \
 	    FLAT_TOP_SPEF=$(BUILD)/eco/$(TOP)/6_final.spef FLAT_LANE_NETLIST=$(BUILD)/eco/$(LANE)/6_final.v \
-	    FLAT_LANE_SPEF=$(BUILD)/eco/$(LANE)/6_final.spef FLAT_SDC_func=eco/constraints/wfe_top.sdc
+	    FLAT_LANE_SPEF=$(BUILD)/eco/$(LANE)/6_final.spef FLAT_SDC_func=$(ECO_SDC)
 
 .PHONY: checks-revision check-revision-clocks check-revision-disturbance check-revision-pins
 checks-revision: check-revision-clocks check-revision-disturbance check-revision-pins

@@ -2,6 +2,13 @@ ifndef SYNTH
 include tools/tools.mk
 endif
 
+# a speed grade (make GRADE=900) sets its own build folder, constraints, synthesis choices and layout settings
+ifdef GRADE
+include grade/$(GRADE)/grade.mk
+endif
+GRADE_FILES ?=
+GRADE_DESIGNS ?=
+
 BUILD ?= build
 THREADS := 8
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
@@ -39,16 +46,21 @@ LANE_TYPICAL_LIB := $(LANE_VIEWS)/$(LANE)_typical.lib
 LANE_FAST_LIB := $(LANE_VIEWS)/$(LANE)_fast.lib
 LANE_GDS := $(BUILD)/$(LANE)/6_final.gds
 
-SDC_$(LANE) := constraints/wfe_lane.sdc
-SDC_$(TOP) := constraints/wfe_top.sdc
-SDC_FILES_$(LANE) := constraints/wfe_lane.sdc constraints/wfe_lane_common.sdc
-SDC_FILES_$(TOP) := constraints/wfe_top.sdc constraints/wfe_top_common.sdc
+SDC_$(LANE) ?= constraints/wfe_lane.sdc
+SDC_$(TOP) ?= constraints/wfe_top.sdc
+SDC_FILES_$(LANE) ?= constraints/wfe_lane.sdc constraints/wfe_lane_common.sdc
+SDC_FILES_$(TOP) ?= constraints/wfe_top.sdc constraints/wfe_top_common.sdc
+# the revision's functional constraints, and the sign-off configurations' names (a grade's carry its suffix)
+ECO_SDC ?= eco/constraints/wfe_top.sdc
+GRADE_SUFFIX ?=
+CONFIG_LANE := $(LANE)$(GRADE_SUFFIX)
+CONFIG_TOP := $(TOP)$(GRADE_SUFFIX)
 RTL_$(LANE) := $(LANE_RTL)
 RTL_$(TOP) := $(TOP_RTL)
 BLACKBOXES_$(LANE) :=
 BLACKBOXES_$(TOP) := $(LANE)
-SYNTH_LIBS_$(LANE) := $(LVT_SLOW_LIBS) $(SRAM_LIBS)
-SYNTH_LIBS_$(TOP) := $(LVT_SLOW_LIBS) $(SRAM_LIBS) $(LANE_SLOW_LIB)
+SYNTH_LIBS_$(LANE) ?= $(LVT_SLOW_LIBS) $(SRAM_LIBS)
+SYNTH_LIBS_$(TOP) ?= $(LVT_SLOW_LIBS) $(SRAM_LIBS) $(LANE_SLOW_LIB)
 PNR_LIBS_$(LANE) := $(LVT_SLOW_LIBS) $(SLVT_SLOW_LIBS) $(SRAM_LIBS)
 PNR_LIBS_$(TOP) := $(LVT_SLOW_LIBS) $(SLVT_SLOW_LIBS) $(SRAM_LIBS) $(LANE_SLOW_LIB)
 PNR_FAST_LIBS_$(LANE) := $(LVT_FAST_LIBS) $(SLVT_FAST_LIBS) $(SRAM_LIBS)
@@ -78,10 +90,11 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/keys/1_synth
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	SYNTH_TOP=$(1) SYNTH_NETLIST=$$@ SYNTH_SOURCES="$(RTL_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
 	SYNTH_LIBS="$(SYNTH_LIBS_$(1))" SYNTH_LEFS="$(TECH_LEF) $(PNR_LEFS_$(1))" SYNTH_SDC=$(SDC_$(1)) \
+	SYNTH_SDC_DIRS="$(sort $(patsubst %/,%,$(dir $(abspath $(SDC_FILES_$(1))))))" SYNTH_PERIOD_SHARE="$(SYNTH_PERIOD_SHARE)" \
 	SYNTH_STAGES=$(BUILD)/$(1)/synth_stages SYNTH_REPORTS=$(BUILD)/$(1)/reports \
 	$$(call synthesis,$(BUILD)/$(1)/logs/1_synth.log)
 	@grep -h "FLOW-040" $(BUILD)/$(1)/logs/1_synth.log || true
-$(BUILD)/$(1)/keys/1_synth: $(RTL_$(1)) $(SDC_FILES_$(1)) $(VIEWS_$(1)) tools/synth.tcl FORCE
+$(BUILD)/$(1)/keys/1_synth: $(RTL_$(1)) $(SDC_FILES_$(1)) $(VIEWS_$(1)) tools/synth.tcl $(GRADE_FILES) FORCE
 	$$(content_key)
 endef
 
@@ -89,12 +102,12 @@ endef
 define layout_rule
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/keys/$(2)
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	LEVEL=$(1) STAGE=$(2) STAGE_INPUT=$(3) LEVEL_DIR=flow/$(FOLDER_$(1)) SDC=$(SDC_$(1)) \
+	LEVEL=$(1) STAGE=$(2) STAGE_INPUT=$(3) LEVEL_DIR=flow/$(FOLDER_$(1)) SDC=$(SDC_$(1)) GRADE_SETTINGS=$(GRADE_SETTINGS) \
 	PNR_LIBS="$(PNR_LIBS_$(1))" PNR_LEFS="$(PNR_LEFS_$(1))" $(if $(filter 4_% 5_% 6_%,$(2)),PNR_FAST_LIBS="$(PNR_FAST_LIBS_$(1))") \
 	$(if $(filter 4_% 5_% 6_%,$(filter-out 4_1_%,$(2))),CLOCK_TREE_BUILT=1) \
 	$$(call layout,$(4),$(BUILD)/$(1)/logs/$(2).log)
 $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb ;
-$(BUILD)/$(1)/keys/$(2): $(patsubst %.odb,%.def,$(3)) $(4) flow/common/setup.tcl flow/$(FOLDER_$(1))/settings.tcl tools/layout_options.tcl $(SDC_FILES_$(1)) $(VIEWS_$(1)) FORCE
+$(BUILD)/$(1)/keys/$(2): $(patsubst %.odb,%.def,$(3)) $(4) flow/common/setup.tcl flow/$(FOLDER_$(1))/settings.tcl tools/layout_options.tcl $(SDC_FILES_$(1)) $(VIEWS_$(1)) $(GRADE_FILES) FORCE
 	$$(content_key)
 endef
 
@@ -148,7 +161,7 @@ $(eval $(call gds_rule,$(TOP)))
 VIEW_LIBS_slow := $(LVT_SLOW_LIBS) $(SLVT_SLOW_LIBS) $(SRAM_LIBS)
 VIEW_LIBS_typical := $(LVT_TYPICAL_LIBS) $(SLVT_TYPICAL_LIBS) $(SRAM_LIBS)
 VIEW_LIBS_fast := $(LVT_FAST_LIBS) $(SLVT_FAST_LIBS) $(SRAM_LIBS)
-view = LEVEL=$(LANE) STAGE=views_$(1) STAGE_INPUT=$(BUILD)/$(LANE)/6_final.odb LEVEL_DIR=flow/lane SDC=$(SDC_$(LANE)) \
+view = LEVEL=$(LANE) STAGE=views_$(1) STAGE_INPUT=$(BUILD)/$(LANE)/6_final.odb LEVEL_DIR=flow/lane SDC=$(SDC_$(LANE)) GRADE_SETTINGS=$(GRADE_SETTINGS) \
 	PNR_LIBS="$(VIEW_LIBS_$(1))" PNR_LEFS="$(PNR_LEFS_$(LANE))" CLOCK_TREE_BUILT=1 TIMING_VIEW=1 \
 	VIEW_CORNER=$(1) VIEW_FOLDER=$(LANE_VIEWS) VIEW_SPEF=$(BUILD)/$(LANE)/6_final.spef \
 	$(call layout,flow/lane/views.tcl,$(BUILD)/$(LANE)/logs/views_$(1).log)
@@ -157,7 +170,7 @@ $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_TYPICAL_LIB) $(LANE_FAST_LIB) &: $(BUILD)/$(
 	$(call view,slow)
 	$(call view,typical)
 	$(call view,fast)
-$(BUILD)/$(LANE)/keys/views: $(BUILD)/$(LANE)/6_final.def $(BUILD)/$(LANE)/6_final.spef flow/lane/views.tcl flow/common/setup.tcl flow/lane/settings.tcl tools/layout_options.tcl $(SDC_FILES_$(LANE)) FORCE
+$(BUILD)/$(LANE)/keys/views: $(BUILD)/$(LANE)/6_final.def $(BUILD)/$(LANE)/6_final.spef flow/lane/views.tcl flow/common/setup.tcl flow/lane/settings.tcl tools/layout_options.tcl $(SDC_FILES_$(LANE)) $(GRADE_FILES) FORCE
 	$(content_key)
 
 # pictures of a stage, drawn by OpenROAD from the DEF

@@ -19,13 +19,13 @@ HANDOFF_TOP_eco ?= $(BUILD)/eco/$(TOP)
 HANDOFF_LANE_base ?= $(BUILD)/$(LANE)
 HANDOFF_LANE_eco ?= $(BUILD)/eco/$(LANE)
 HANDOFF_SDC_func_base := $(SDC_$(TOP))
-HANDOFF_SDC_func_eco := eco/constraints/wfe_top.sdc
+HANDOFF_SDC_func_eco := $(ECO_SDC)
 HANDOFF_SDC_shift_base := constraints/wfe_top_shift.sdc
 HANDOFF_SDC_shift_eco := constraints/wfe_top_shift.sdc
 HANDOFF_LANE_SDC_func := $(SDC_$(LANE))
 HANDOFF_LANE_SDC_shift := constraints/wfe_lane_shift.sdc
-HANDOFF_RUNS_base := $(LANE) $(TOP)
-HANDOFF_RUNS_eco := $(LANE)_eco $(TOP)_eco
+HANDOFF_RUNS_base := $(CONFIG_LANE) $(CONFIG_TOP)
+HANDOFF_RUNS_eco := $(CONFIG_LANE)_eco $(CONFIG_TOP)_eco
 
 handoff_copy = @mkdir -p $(@D) && cp $< $@
 

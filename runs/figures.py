@@ -11,7 +11,8 @@ FIGURES = ["bench_cycles", "bench_flit_to_il_cycles", "bench_visit_cycles", "cel
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy the main figures of sign-off runs into the run table's CSV.")
+    parser = argparse.ArgumentParser(description="Copy the main figures of sign-off runs into the run table's CSV; "
+                                     "the rows of other configurations stay as they are.")
     parser.add_argument("runs", help="folder that holds one sign-off run folder per configuration")
     parser.add_argument("csv")
     parser.add_argument("names", nargs="+")
@@ -28,6 +29,13 @@ def main():
             value = figures.get(figure)
             if value is not None:
                 rows.append((name, figure, f"{round(value, 6):g}"))
+
+    kept = []
+    if Path(options.csv).exists():
+        with open(options.csv, newline="") as file:
+            kept = [tuple(row) for row in csv.reader(file)][1:]
+    kept = [row for row in kept if row[0] not in options.names]
+    rows = sorted(kept + rows, key=lambda row: row[0])
 
     with open(options.csv, "w", newline="") as file:
         writer = csv.writer(file, lineterminator="\n")

@@ -1,4 +1,9 @@
-create_clock -name clk -period 1250 [get_ports clk]
+# the core clock: 1250 ps (800 MHz); a speed grade's constraints set core_period before they source this file
+if {![info exists core_period]} {
+    set core_period 1250
+}
+create_clock -name clk -period $core_period [get_ports clk]
+unset core_period
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 # scan is idle in this mode

@@ -81,3 +81,36 @@ proc keep_in_region {name insts box} {
     }
     puts [format "region %s: %d cells in %.2f %.2f %.2f %.2f" $name [llength $insts] {*}$box]
 }
+
+# Each port's buffer joins the group of the region that lies under its pin. The detailed placer keeps a cell out of
+# every region whose group it is not in, so a buffer outside the group of a region at its pin lands beyond that region.
+# Returns how many buffers joined a group.
+proc join_port_buffers_to_regions {} {
+    set core [$::block getCoreArea]
+    set joined 0
+    foreach bterm [$::block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} continue
+        set buffer [[lindex $iterms 0] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer getGroup] ne "NULL"} continue
+        set pins [$bterm getBPins]
+        if {[llength $pins] == 0} continue
+        set box [[lindex $pins 0] getBBox]
+        # the pin's centre, brought onto the core
+        set x [expr {max([$core xMin], min([$core xMax] - 1, ([$box xMin] + [$box xMax]) / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax] - 1, ([$box yMin] + [$box yMax]) / 2))}]
+        foreach region [$::block getRegions] {
+            foreach area [$region getBoundaries] {
+                if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+                    [lindex [$region getGroups] 0] addInst $buffer
+                    incr joined
+                    break
+                }
+            }
+            if {[$buffer getGroup] ne "NULL"} break
+        }
+    }
+    return $joined
+}

@@ -40,6 +40,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PNR_DONT_USE)
 
 source $::env(LEVEL_DIR)/settings.tcl
+# a speed grade's settings, over the level's
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}
 
 # options that only the router in use takes
 set hold_repair_options {}

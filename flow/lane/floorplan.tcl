@@ -20,12 +20,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# the core holds them at the starting utilization, in a die $aspect times as wide as it is high
-set core_target [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
-set sum [expr {2 * $core_margin * ($aspect + 1)}]
-set die_height [expr {($sum + sqrt($sum * $sum - 4 * $aspect * (4 * $core_margin * $core_margin - $core_target))) / (2 * $aspect)}]
-set core_height [expr {round(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
+# the core holds them at the starting utilization, in a die $aspect times as wide as it is high,
+# unless the settings fix the core, as a speed grade does that keeps its release's outline
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+} else {
+    set core_target [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
+    set sum [expr {2 * $core_margin * ($aspect + 1)}]
+    set die_height [expr {($sum + sqrt($sum * $sum - 4 * $aspect * (4 * $core_margin * $core_margin - $core_target))) / (2 * $aspect)}]
+    set core_height [expr {round(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
+    set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
+}
 set die_height [expr {$core_height + 2 * $core_margin}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 
