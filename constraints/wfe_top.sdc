@@ -3,7 +3,6 @@ if {![info exists core_period]} {
     set core_period 1250
 }
 create_clock -name clk -period $core_period [get_ports clk]
-unset core_period
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 # scan is idle in this mode
@@ -55,3 +54,5 @@ set_input_delay {*}$core -max 400 $core_chains_in
 set_input_delay {*}$core -min 0 $core_chains_in
 set_output_delay {*}$core -max 400 $core_chains_out
 set_output_delay {*}$core -min 0 $core_chains_out
+
+unset core_period

@@ -20,9 +20,10 @@ set_load 5 [all_outputs]
 
 # APB crossing
 # pclk and clk are asynchronous; the four-phase handshake passes through two-flop synchronizers on each side,
-# so only the wire and logic delay into the first stage is bounded, by one core period
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# so only the wire and logic delay into the first stage is bounded, by one core period (core_period, in ps, which
+# the file that sources this one sets)
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # hold across an asynchronous crossing has no meaning
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
@@ -30,7 +31,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # asynchronous resets
 # rst_n and presetn are asserted at any time and each enters a two-flop synchronizer in its own domain,
 # so the delay to the first stage is bounded by one core period and hold is not checked
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # spare entry bits

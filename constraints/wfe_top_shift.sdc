@@ -1,3 +1,8 @@
+# the core clock's period in function mode, which bounds the crossings in the common constraints; a speed grade's
+# constraints set core_period before they source this file
+if {![info exists core_period]} {
+    set core_period 1250
+}
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
@@ -28,3 +33,5 @@ set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+
+unset core_period

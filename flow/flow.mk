@@ -52,6 +52,7 @@ SDC_FILES_$(LANE) ?= constraints/wfe_lane.sdc constraints/wfe_lane_common.sdc
 SDC_FILES_$(TOP) ?= constraints/wfe_top.sdc constraints/wfe_top_common.sdc
 # the revision's functional constraints, and the sign-off configurations' names (a grade's carry its suffix)
 ECO_SDC ?= eco/constraints/wfe_top.sdc
+SHIFT_SDC_TOP ?= constraints/wfe_top_shift.sdc
 GRADE_SUFFIX ?=
 CONFIG_LANE := $(LANE)$(GRADE_SUFFIX)
 CONFIG_TOP := $(TOP)$(GRADE_SUFFIX)

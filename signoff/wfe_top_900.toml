@@ -30,4 +30,4 @@ sdc = ["grade/900/constraints/wfe_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/wfe_top_shift.sdc"]
+sdc = ["grade/900/constraints/wfe_top_shift.sdc"]

@@ -30,7 +30,7 @@ sdc = ["grade/900/eco/wfe_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/wfe_top_shift.sdc"]
+sdc = ["grade/900/constraints/wfe_top_shift.sdc"]
 
 # the revision starts from the base's routed top and moves only the request bus and its port buffers
 # pin_order is not kept: the request pins leave the west edge, so rsp_data[0] gets a new neighbour there

@@ -5,12 +5,14 @@ BUILD ?= build/900
 GRADE_SUFFIX := _900
 GRADE_FILES := grade/900/grade.mk grade/900/settings.tcl
 
-# constraints: the release's functional ones with the core clock at 1111 ps; the shift mode's are unchanged
+# constraints: the release's functional ones with the core clock at 1111 ps, and the top's shift mode with its crossings
+# bounded by that period; the lane's shift mode is unchanged
 SDC_wfe_lane := grade/900/constraints/wfe_lane.sdc
 SDC_FILES_wfe_lane := grade/900/constraints/wfe_lane.sdc constraints/wfe_lane.sdc constraints/wfe_lane_common.sdc
 SDC_wfe_top := grade/900/constraints/wfe_top.sdc
 SDC_FILES_wfe_top := grade/900/constraints/wfe_top.sdc constraints/wfe_top.sdc constraints/wfe_top_common.sdc
 ECO_SDC := grade/900/eco/wfe_top.sdc
+SHIFT_SDC_TOP := grade/900/constraints/wfe_top_shift.sdc
 
 # synthesis: both flavours, so that the late cones are built in SLVT from the start and the rest in LVT, and an aim of
 # 90% of the period, which builds the long sums with a parallel carry where the estimate has less than 111 ps spare
