@@ -698,3 +698,75 @@ Sizes and margins
   because their drops add.
 * Macros for IR analysis: 6 mW per 256x128 macro, 4 mW per 256x64 node
   buffer bank and 1.5 mW per 32x46 macro.
+
+900 MHz grade
+-------------
+
+Release 1.3 adds a speed grade of the same tile: 900 MHz, 1,111 ps at SS,
+0.63 V, 100 C, with hold met at FF. It is built from the same RTL (frozen
+at e590d63), with the same outlines, macro places, pins, grid and clock
+structure in both revisions, so that it drops into the same chip
+floorplan. Release 1.2 stays as it is: ``make signoff`` builds and signs it
+off unchanged, and ``make signoff-900`` builds and signs off the grade in
+``build/900``.
+
+Its limits are the release's with the core clock and the longest max delay
+at 1.111 ns. The uncertainties (38 ps setup, 8 ps hold) and the port budgets
+stay in ps, so each budget leaves less time inside the tile:
+
+=============================== ======== ========= ================ ================
+port                            dir      budget    left at 1,250 ps left at 1,111 ps
+=============================== ======== ========= ================ ================
+``rsp_valid``, ``rsp_data``     in       500 ps    750 ps           611 ps
+the same, revision              in       680 ps    570 ps           431 ps
+``rsp_ready``                   out      500 ps    750 ps           611 ps
+``req_valid``, ``req_data``     out      600 ps    650 ps           511 ps
+``req_ready``                   in       600 ps    650 ps           511 ps
+``il*_valid``, ``il*_data``     out      500 ps    750 ps           611 ps
+the same, revision              out      625 ps    625 ps           486 ps
+``il*_credit``                  in       500 ps    750 ps           611 ps
+APB (``pclk``, 10 ns)           in, out  4 ns      6 ns             6 ns
+=============================== ======== ========= ================ ================
+
+The time left counts before the uncertainty and the derates. The lane's own
+budgets stay as derived above: 400 ps at the fill, event and counter ports
+leave 711 ps, the interaction-list output's 685 ps leaves 426 ps, and the
+credit's 560 ps leaves 551 ps. The crossings between ``pclk`` and ``clk``
+and the asynchronous resets are bounded by 1,111 ps in both modes.
+
+The macro powers, which the specification gives at 800 MHz, scale with the
+clock by 9/8: 6.75 mW a ``fakeram_256x128``, 4.5 mW a node buffer bank and
+1.69 mW a stack.
+
+Release 1.2's routed layouts timed under the grade's constraints (the
+project's own timing of the final databases, *900 MHz grade*, section
+Release 1.2 at 1,111 ps) set the plan, class by class:
+
+* Lane, distance adders: -58.6 ps over 832 endpoints, from
+  ``u_group.operand`` and ``units[*].u_otu.distance`` to the units'
+  ``distance`` and ``sum`` registers, through ripple chains of 16 full-adder
+  cells. Synthesis chooses each adder's carry structure by the time it
+  has, and at 1,250 ps it met its estimate with ripple chains. The grade
+  gives synthesis the 1,111 ps clock and an aim of 90% of it, so that the
+  adders whose estimate has less than 111 ps to spare get a parallel carry,
+  adder by adder, and the rest stay small.
+* Vt: synthesis takes both flavours, so that the late cones are built in
+  SLVT from the start; the timing repair after the clock tree returns the
+  cells that have slack to LVT. The limit is 35% of the cells at each level
+  and in the tile.
+* Top, response to the unpacker (+47.6 ps), cache fill to the crossbar
+  (+81.0 ps), ``req_ready`` to the request registers (+85.3 ps) and the
+  revision's response inputs (+141.8 ps at 680 ps): positive already, and
+  left to the same synthesis choices and the release's sizing and
+  placement.
+* Hold: +7.1 ps in the lane and +10.4 ps at the top at FF, with the
+  release's 10 ps repair margin.
+
+No class needs a change of the RTL. The grade is a settings layer over the
+release's flow (``grade/900/``): its constraints, the two synthesis choices
+above, and layout settings arranged by stage. The lane keeps its core of
+124.96 x 61.56 um, where the grade's larger netlist starts at 53.8%, inside
+the 53% band. Each port buffer joins the region under its pin, so that the
+request port buffers stand beside their west-edge pins from the start,
+which release 1.2's frozen base could not do (*Request port buffers beside
+their pins*). The results are in *900 MHz grade*.
