@@ -24,12 +24,13 @@ SYNTH_PERIOD_SHARE := 0.9
 # placement, clock tree, repair and routing: grade/900/settings.tcl, read after each level's own settings
 GRADE_SETTINGS := grade/900/settings.tcl
 
-# the sign-off's design files: the release's, with the core clock's period and target at 1.111 ns
+# the sign-off's design files: the release's, with the core clock's period and target at 1.111 ns and the grade's
+# functional constraints
 GRADE_PERIOD_NS := 1.111
 GRADE_DESIGNS := $(BUILD)/designs/wfe_lane.json $(BUILD)/designs/design.json
 $(BUILD)/designs/wfe_lane.json: designs/wfe_lane.json grade/period.py
 	@mkdir -p $(@D)
-	python3 grade/period.py $< clk $(GRADE_PERIOD_NS) $@
+	python3 grade/period.py $< clk $(GRADE_PERIOD_NS) $(SDC_wfe_lane) $@
 $(BUILD)/designs/design.json: design.json grade/period.py
 	@mkdir -p $(@D)
-	python3 grade/period.py $< clk $(GRADE_PERIOD_NS) $@
+	python3 grade/period.py $< clk $(GRADE_PERIOD_NS) $(SDC_wfe_top) $@
