@@ -1,0 +1,189 @@
+900 MHz grade
+=============
+
+The 900 MHz grade of the tile: the same RTL (frozen at e590d63), outlines,
+macro places and pins in both revisions, closed at 1,111 ps at SS, 0.63 V,
+100 C, with hold met at FF. This record holds the readings that set the
+plan, the trials that decided the settings and the first whole pass of the
+grade. The grade's clean run, and release 1.2's beside it, are in *make
+signoff of release 1.3*.
+
+What was run
+------------
+
+* Release 1.2 at 1,111 ps: release 1.2's final databases (its clean build of
+  commit acdb07c) timed under the grade's functional constraints with
+  ``make -f runs/grade/grade.mk BUILD=<release 1.2 build> THREADS=2
+  grade-retime``. The project's own script (``runs/grade/retime.tcl``) reads
+  the database, its SPEF and then the constraints, one corner a session,
+  and gives the worst slack of each path class: setup at SS and hold at FF.
+  It is the router's timer, not the sign-off.
+* Synthesis trials of the lane at 1,111 ps, read at the synthesis estimate.
+* Layout trials of the lane and the top in a build of the grade
+  (``make GRADE=900``), read at placement, global route and the final
+  database (the flow's summaries in ``reports/``).
+* The first whole pass of the grade, with the scripts of commit b52852a:
+  the four sign-off runs (the lane's on the lane built just before that
+  commit, which came out of it unchanged: its revision, a byte copy of the
+  rebuilt lane, gave the same figures), the own checks of both revisions,
+  and the same readings on the grade's final databases. The four sign-off
+  runs passed every check but ``record``, which had no row of the grade
+  yet, and ``levels`` at the two tops, which follow the lanes' verdicts.
+  Their figures are the grade's rows of ``runs/signoff.csv``. The top's
+  sign-off and the lane revision's ran side by side (16 GB at most).
+
+Release 1.2 at 1,111 ps
+-----------------------
+
+====================== ====== ============ =========== ============================================================
+class                  level  setup (ps)   endpoints   worst path
+====================== ====== ============ =========== ============================================================
+distance adders        lane   -58.6        832         ``u_group.operand[352]`` to ``units[7].u_otu.distance[12]``
+other                  lane   +46.0        8,587       ``u_walker.token_slot[4]`` to ``u_ctrl.slot_free[1]``
+response to unpacker   top    +47.6        362         ``u_rsp.flit_valid`` to ``u_unpack.record_data[15]``
+fill to crossbar       top    +81.0        512         ``u_cache.fill_head[1]`` to ``u_xbar...fill_data[45]``
+``req_ready``          top    +85.3        101         ``req_ready`` to ``u_req.slot_state[0]``
+response inputs        top    +321.8       258         ``rsp_valid`` to the flit gate (500 ps budget)
+response inputs        rev.   +141.8       258         the same, at the revision's 680 ps
+other                  top    +106.4       8,382       ``u_cache.pending_node[22]`` to a miss entry's gate
+====================== ====== ============ =========== ============================================================
+
+Hold at FF: lane +7.1 ps (``fill_data[44]`` to ``u_fill.word_data[44]``),
+top +10.4 ps. Only the lane's distance adders miss. At 1,250 ps synthesis
+had met its estimate with each unit's 16-bit distance operator built small,
+before a shift, ending at about 964 ps of its estimate, and the 22-bit sums
+of 18 rows built small, ending at about 993 ps; in the layout those became
+ripple chains of 16 ``FAx1`` cells, about 560 ps of the path.
+
+Synthesis trials (lane)
+-----------------------
+
+Synthesis builds the carry network of each adder from the time that the
+adder has; no option names a form. Each trial ran at 1,111 ps on the same
+RTL; the estimate is synthesis's own, before layout.
+
+===== ======================= ============= ======= ========== ========== =============
+trial libraries               aim of period cells   area (um2) SLVT cells estimate slack
+===== ======================= ============= ======= ========== ========== =============
+1.2   LVT (at 1,250 ps)       100%          15,353  4,035.4    0          +3 ps
+A     LVT                     100%          15,960  4,092.2    0          +2 ps
+B     LVT and SLVT            100%          15,705  4,060.0    637        +3 ps
+C     LVT                     90%           16,687  4,143.9    0          +95 ps
+D     LVT and SLVT            90%           16,124  4,095.4    1,444      +112 ps
+===== ======================= ============= ======= ========== ========== =============
+
+At 100% of the period synthesis builds for the period alone, and A and B
+keep most of the ripple chains, with 2 to 3 ps of estimate to spare. At an
+aim of 90% (1,000 ps) it builds each unit's distance operator for speed (a
+34-bit operator shared under a select, ending at 646 ps against 964 ps) and
+each 22-bit sum of 18 rows for speed (ending at 820 ps against 993 ps);
+``FAx1`` cells fall from 1,807 to 1,531, and carry cells (``MAJ``) rise from
+22 to 97. With both flavours (D) the late cones are built in SLVT (9.0% of
+the cells) and the netlist is smaller than with LVT alone (C). D was taken:
+``SYNTH_PERIOD_SHARE = 0.9`` and both flavours' Liberty in
+``grade/900/grade.mk``. The top's synthesis with the same choices met its
+estimate with 115 ps to spare (12,591 cells, 205 SLVT).
+
+Layout trials
+-------------
+
+================================== ===== ============= ======== ========= ======== ====================== =========================================
+run                                level stage         WNS (ps) hold (ps) overflow SLVT                   decided
+================================== ===== ============= ======== ========= ======== ====================== =========================================
+D, outline from 53.0%              lane  global route  +61.1    +10.0     6        483 (2.7%)             the die grew to 128.41 x 63.99 um:
+                                                                                                          fix the core at release 1.2's
+D, release outline (53.8%)         lane  global route  +49.7    +10.0     --       871 (4.9%)             routed
+D, release outline                 lane  final         +54.8    +6.7      --       871 (4.9%)             kept
+crossings bounded at 1,250 ps      top   final         +85.5    +10.7     9        279 (1.5%)             the top's limit bounds crossings by
+                                                                                                          1,111 ps: bound them by the grade's
+                                                                                                          period in both modes
+crossings bounded at 1,111 ps      top   final         +118.7   +13.0     --       266 (1.5%)             kept
+================================== ===== ============= ======== ========= ======== ====================== =========================================
+
+The lane's placed netlist carried 2,098 SLVT cells (12.2%); the timing
+repair after the clock tree returned those with slack to LVT, which left
+871 (4.9%) at the final database. The first top was signed off before the
+crossings were bounded again; besides the ``sdc`` bound, its placement
+check failed on ``lane_reset_n[3]``, which the detailed placer had left
+in the strip where the request registers' region (x 1.1 to 69.1 um, y 1.1
+to 25.1 um) overlaps lane 3's register region (x 57.1 to 69.1 um, y 18.8
+to 82.5 um). The kept top has no cell in that strip, and the sign-off's
+placement check passes. The overlap stands in both grades' floorplan and is
+listed as a weakness.
+
+Port buffers beside their pins
+------------------------------
+
+``port_buffers_in_regions`` in ``grade/900/settings.tcl`` adds each port
+buffer to the group of the region under its pin at the repair after
+placement (130 in the lane, 409 at the top). The request port buffers
+(``make GRADE=900 eco-request-report`` with ``REQUEST_REPORT_DB`` on the
+base top):
+
+=================== ============================= =============================
+build               buffer to pin, mean           buffer to pin, largest
+=================== ============================= =============================
+release 1.2, base   29.65 um                      32.25 um
+grade, base         4.98 um                       15.34 um
+=================== ============================= =============================
+
+The revision's script centres the request pins on the buffers, so the
+grade's revised request pins lie at x 1.92 to 26.90 um, in the west third
+(68.76 um); it moved 66 of 24,853 instances of the top.
+
+Before and after at 1,111 ps
+----------------------------
+
+The same readings on the grade's final databases, with the sign-off's
+figures of the first whole pass.
+
+====================== ====== ====================== ====================== ======================
+class                  level  release 1.2 at 1,111   grade (flow timing)    grade (sign-off)
+====================== ====== ====================== ====================== ======================
+distance adders        lane   -58.6 ps               +54.8 ps               lane setup +61.0 ps
+other                  lane   +46.0 ps               +147.1 ps
+hold at FF             lane   +7.1 ps                +4.0 ps                +3.4 ps
+response to unpacker   top    +47.6 ps               +141.2 ps              top setup +136.5 ps
+fill to crossbar       top    +81.0 ps               +123.3 ps
+``req_ready``          top    +85.3 ps               +132.8 ps
+response inputs, 680   rev.   +141.8 ps              +144.2 ps
+other                  top    +106.4 ps              +141.4 ps
+hold at FF             top    +10.4 ps               +8.5 ps                +7.8 ps
+====================== ====== ====================== ====================== ======================
+
+First whole pass: sign-off figures
+----------------------------------
+
+================================= ================== ================== ==================
+figure                            lane               top                top, revision
+================================= ================== ================== ==================
+setup at SS (1,111 ps)            +61.0 ps           +136.5 ps          +136.5 ps
+hold at FF                        +3.4 ps            +7.8 ps            +7.8 ps
+shift setup (10 ns)               +5,445 ps          +367.3 ps
+clock skew, latency               20.8, 168.3 ps     28.4, 307.8 ps
+power (workload, TT)              27.19 mW           159.5 mW
+static drop VDD, VSS              0.64%, 0.53%       0.87%, 0.54%
+cells (sign-off count)            16,111             12,540
+standard cell area                3,111.9 um2        2,814.6 um2
+================================= ================== ================== ==================
+
+The lane's revision is a byte copy of the lane and gave the same figures.
+The lane's power rises from 24.22 to 27.19 mW: 22.59 mW of it is the
+macros', at the scaled limits and the SRAMs' own Liberty at the faster
+clock. Own checks of both revisions passed: floorplan (lane utilization
+53.8%), scan shift (4,489 and 21,791 flops), four-state, SLVT share (lane
+4.9%, top 4.3%, tile 4.8% of the placed cells), flat timing of the tile at
+1,111 ps (setup +54.8 ps, hold +6.9 ps at FF, skew 44.0 ps, insertion
+342.3 ps), revision clocks (0.47 ps slow, 0.27 ps fast), disturbance (66 of
+24,853 instances of the top) and pins.
+
+Hold margin
+-----------
+
+The flow repairs hold to a margin of 10 ps. At sign-off the lane keeps
++3.4 ps at FF, on the input ``fill_data[48]`` to ``u_fill.word_data[48]``
+(release 1.2: +5.8 ps), and the top +7.8 ps. The loss from the last repair
+to sign-off has the causes that *Lane hold margin from global route to
+sign-off* traced: extraction, and the port budget's reference register,
+which the flow and the sign-off pick apart. Hold is met; the margin is
+listed as a weakness and was not repaired further.
