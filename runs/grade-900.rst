@@ -45,6 +45,9 @@ fill to crossbar       top    +81.0        512         ``u_cache.fill_head[1]`` 
 ``req_ready``          top    +85.3        101         ``req_ready`` to ``u_req.slot_state[0]``
 response inputs        top    +321.8       258         ``rsp_valid`` to the flit gate (500 ps budget)
 response inputs        rev.   +141.8       258         the same, at the revision's 680 ps
+interaction lists out  top    +350.1       492         ``u_lane2/il_data[57]`` to ``il2_data[57]`` (500 ps)
+interaction lists out  rev.   +225.1       492         the same, at the revision's 625 ps
+requests out           top    +240.6       65          ``u_req.req_data[50]`` to ``req_data[50]`` (600 ps)
 other                  top    +106.4       8,382       ``u_cache.pending_node[22]`` to a miss entry's gate
 ====================== ====== ============ =========== ============================================================
 
@@ -129,7 +132,8 @@ grade, base         4.98 um                       15.34 um
 
 The revision's script centres the request pins on the buffers, so the
 grade's revised request pins lie at x 1.92 to 26.90 um, in the west third
-(68.76 um); it moved 66 of 24,853 instances of the top.
+(68.76 um); it moved 66 of 24,853 instances of the top, and its request
+port buffers stand 1.31 um from their pins on the mean and 1.48 um at most.
 
 Before and after at 1,111 ps
 ----------------------------
@@ -147,6 +151,10 @@ response to unpacker   top    +47.6 ps               +141.2 ps              top 
 fill to crossbar       top    +81.0 ps               +123.3 ps
 ``req_ready``          top    +85.3 ps               +132.8 ps
 response inputs, 680   rev.   +141.8 ps              +144.2 ps
+lists out, 500         top    +350.1 ps              +347.7 ps
+lists out, 625         rev.   +225.1 ps              +222.7 ps
+requests out           top    +240.6 ps              +270.5 ps
+requests out           rev.   +232.5 ps              +275.8 ps
 other                  top    +106.4 ps              +141.4 ps
 hold at FF             top    +10.4 ps               +8.5 ps                +7.8 ps
 ====================== ====== ====================== ====================== ======================
@@ -187,3 +195,19 @@ to sign-off has the causes that *Lane hold margin from global route to
 sign-off* traced: extraction, and the port budget's reference register,
 which the flow and the sign-off pick apart. Hold is met; the margin is
 listed as a weakness and was not repaired further.
+
+Mutants
+-------
+
+The grade runs the same RTL and the same locked benches, with the core
+clock at 1.112 ns in the benches and ``pclk`` still at 10 ns. The lane
+catches the same mutants as release 1.2 (28 of 30, 20 of 20). At the top,
+control mutant 106 (``rtl/top/top_cache.sv:264``: ``u_cache.free_valid``
+stuck at 0 as the condition of the held table's release) survives, where
+release 1.2 caught it by ``test=contention``: 29 of 30 and 19 of 20 caught,
+above the bars of 85% and 70%. The likely cause, by reasoning and not
+traced: the benches time APB accesses on the 10 ns ``pclk`` and the core's
+events on ``clk``, so the faster core clock shifts the contention test's
+interleaving away from a release of the held table. The locked bench is not
+changed, and no own bench for that case was written in this release: the
+survivor is listed as a miss.

@@ -54,4 +54,13 @@ make signoff 1.2, base    lane  sign-off      +89.7    0        +5.8      --    
 make signoff 1.2, base    top   sign-off      +194.7   0        +9.2      --                0   2,809      *make signoff of release 1.2 at commit acdb07c*
 make signoff 1.2, rev.    lane  sign-off      +89.7    0        +5.8      --                0   3,069      *make signoff of release 1.2 at commit acdb07c*
 make signoff 1.2, rev.    top   sign-off      +194.7   0        +9.2      --                0   2,809      *make signoff of release 1.2 at commit acdb07c*
+1.2 at 1,111 ps, reading   lane  GDS           -58.6    --       +7.1      --                --  3,069      *900 MHz grade*
+1.2 at 1,111 ps, reading   top   GDS           +47.6    --       +10.4     --                --  2,809      *900 MHz grade*
+900, outline at 53.0%     lane  global route  +61.1    0        +10.0     6                 --  3,133      *900 MHz grade*
+900, release outline      lane  GDS           +54.8    0        +6.7      --                0   3,112      *900 MHz grade*
+900, crossings at 1,250   top   GDS           +85.5    0        +10.7     9                 0   2,832      *900 MHz grade*
+900, crossings at 1,111   top   GDS           +118.7   0        +13.0     --                0   2,815      *900 MHz grade*
+900 first pass, sign-off  lane  sign-off      +61.0    0        +3.4      --                0   3,112      *900 MHz grade*
+900 first pass, sign-off  top   sign-off      +136.5   0        +7.8      --                0   2,815      *900 MHz grade*
+900 first pass, sign-off  rev.  sign-off      +136.5   0        +7.8      --                0   2,815      *900 MHz grade*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================

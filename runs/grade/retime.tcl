@@ -20,6 +20,8 @@ set classes {
     {response_unpack  {u_rsp\.}                     {u_unpack}}
     {fill_crossbar    {u_cache\.fill_head}          {fill_data}}
     {request_ready    {^req_ready$}                 {.}}
+    {list_outputs     {.}                           {^il[0-3]_(valid|data)}}
+    {request_outputs  {.}                           {^req_(valid|data)}}
     {other            {.}                           {.}}
 }
 set worst [dict create]
