@@ -55,6 +55,10 @@ set centre [expr {$centre / [llength $buffers]}]
 set span [expr {($request_port_count - 1) * $request_pin_pitch}]
 set first_x [expr {max($request_pin_edge_margin, $centre - $span / 2)}]
 set first_x [expr {min($first_x, $die_width / 3 - $request_pin_edge_margin - $span)}]
+# a speed grade keeps its release's revised pins
+if {[info exists request_pin_first_x]} {
+    set first_x $request_pin_first_x
+}
 set track_origin [microns [lindex [[$block findTrackGrid [$tech findLayer $request_pin_layer]] getGridX] 0]]
 set first_x [expr {$track_origin + round(($first_x - $track_origin) / $request_pin_pitch) * $request_pin_pitch}]
 puts [format "request pins: %d on %s from x = %.3f um at a pitch of %.3f um, centred on the port buffers at %.3f um" \

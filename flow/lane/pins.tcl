@@ -32,7 +32,13 @@ set_io_pin_constraint -pin_names [ports fill_data*] -group -order
 set_io_pin_constraint -pin_names [ports il_*] -region right:*
 set_io_pin_constraint -pin_names [ports il_data*] -group -order
 
-place_pins -hor_layers $pin_layer -ver_layers M5 -corner_avoidance 2
+# a speed grade places every pin where its release has it (pin_file), else the pin placer does
+if {[info exists pin_file]} {
+    source flow/common/pin_file.tcl
+    place_pins_from_file $pin_file
+} else {
+    place_pins -hor_layers $pin_layer -ver_layers M5 -corner_avoidance 2
+}
 
 # the interaction-list registers line the east edge, beside the top's port buffers
 source flow/common/regions.tcl

@@ -52,7 +52,13 @@ foreach lane [lanes] {
     set_io_pin_constraint -pin_names [ports il${index}_data*] -group -order
 }
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+# a speed grade places every pin where its release has it (pin_file), else the pin placer does
+if {[info exists pin_file]} {
+    source flow/common/pin_file.tcl
+    place_pins_from_file $pin_file
+} else {
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+}
 
 # port registers: response at the west edge, request in the south-west corner, APB under its pins
 lassign [pin_span {rsp_*} y] low high
