@@ -100,7 +100,11 @@ D, release outline                 lane  final         +54.8    +6.7      --    
 crossings bounded at 1,250 ps      top   final         +85.5    +10.7     9        279 (1.5%)             the top's limit bounds crossings by
                                                                                                           1,111 ps: bound them by the grade's
                                                                                                           period in both modes
-crossings bounded at 1,111 ps      top   final         +118.7   +13.0     --       266 (1.5%)             kept
+crossings bounded at 1,111 ps      top   final         +118.7   +13.0     --       266 (1.5%)             its pins moved: place them as release 1.2's
+release pins (pin files)           lane  final         +33.1    +4.4      --       163 (0.9%)             hold too thin for the 10 ps loss to
+                                                                                                          sign-off: repair the lane to 15 ps
+release pins, lane hold to 15 ps   lane  final         +36.8    +10.2     --       141 (0.8%)             kept (1,131 hold buffers against 355)
+release pins                       top   final         +100.9   +11.5     --       265 (1.5%)             kept
 ================================== ===== ============= ======== ========= ======== ====================== =========================================
 
 The lane's placed netlist carried 2,098 SLVT cells (12.2%); the timing
@@ -110,9 +114,27 @@ crossings were bounded again; besides the ``sdc`` bound, its placement
 check failed on ``lane_reset_n[3]``, which the detailed placer had left
 in the strip where the request registers' region (x 1.1 to 69.1 um, y 1.1
 to 25.1 um) overlaps lane 3's register region (x 57.1 to 69.1 um, y 18.8
-to 82.5 um). The kept top has no cell in that strip, and the sign-off's
-placement check passes. The overlap stands in both grades' floorplan and is
+to 82.5 um). The later tops have no cell in that strip, and the sign-off's
+placement check passes on them. The overlap stands in both grades' floorplan and is
 listed as a weakness.
+
+The grade's boundary
+--------------------
+
+The pin placer follows the netlist, and on the grade's netlist it moved 279
+of the lane's 322 pins and 871 of the top's 956 against release 1.2, and the
+revision's script, which centres the request pins on their buffers, put the
+revised request pins at x 1.92 to 26.90 um against release 1.2's 8.08 to
+33.04 um. So the first whole pass below would not have dropped into the
+same chip floorplan. The grade now places every pin from a pin file
+(``grade/900/pins/``, written by ``grade/pins.py`` from release 1.2's
+routed lane and top, and read by ``flow/common/pin_file.tcl`` in the pins
+stage), and its revision starts the request pins at release 1.2's x =
+8.076 um (``request_pin_first_x``). Every pin of the grade's lane, top and
+revised top then equals release 1.2's in name, layer, box and status
+(compared in the final DEFs). The fixed pins cost the lane 18 ps of setup in
+the flow's timing and left its hold at +4.4 ps, so the grade's lane repairs
+hold to 15 ps (1,131 hold buffers, 62.1% final utilization).
 
 Port buffers beside their pins
 ------------------------------
@@ -123,17 +145,14 @@ placement (130 in the lane, 409 at the top). The request port buffers
 (``make GRADE=900 eco-request-report`` with ``REQUEST_REPORT_DB`` on the
 base top):
 
-=================== ============================= =============================
-build               buffer to pin, mean           buffer to pin, largest
-=================== ============================= =============================
-release 1.2, base   29.65 um                      32.25 um
-grade, base         4.98 um                       15.34 um
-=================== ============================= =============================
-
-The revision's script centres the request pins on the buffers, so the
-grade's revised request pins lie at x 1.92 to 26.90 um, in the west third
-(68.76 um); it moved 66 of 24,853 instances of the top, and its request
-port buffers stand 1.31 um from their pins on the mean and 1.48 um at most.
+=============================== ============================= =============================
+build                           buffer to pin, mean           buffer to pin, largest
+=============================== ============================= =============================
+release 1.2, base               29.65 um                      32.25 um
+grade, base, pin placer's pins  4.98 um                       15.34 um
+grade, base, release pins       2.69 um                       6.00 um
+grade, revision, release pins   1.31 um                       1.49 um
+=============================== ============================= =============================
 
 Before and after at 1,111 ps
 ----------------------------
@@ -161,6 +180,9 @@ hold at FF             top    +10.4 ps               +8.5 ps                +7.8
 
 First whole pass: sign-off figures
 ----------------------------------
+
+These layouts had the pin placer's pins, and were replaced (*The grade's
+boundary*); their figures stand for the settings' effect alone.
 
 ================================= ================== ================== ==================
 figure                            lane               top                top, revision

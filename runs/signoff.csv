@@ -17,33 +17,33 @@ wfe_lane,wire_length_um,135681
 wfe_lane_900,bench_cycles,29481
 wfe_lane_900,bench_flit_to_il_cycles,10
 wfe_lane_900,bench_visit_cycles,7
-wfe_lane_900,cell_area_um2,3111.91
+wfe_lane_900,cell_area_um2,3186.14
 wfe_lane_900,core_area_um2,7692.29
 wfe_lane_900,die_area_um2,8100.09
 wfe_lane_900,excepted_endpoints,0
 wfe_lane_900,exceptions,2
-wfe_lane_900,hold_slack_ns,0.003358
+wfe_lane_900,hold_slack_ns,0.007209
 wfe_lane_900,period_ns,1.111
-wfe_lane_900,power_mw,27.1947
-wfe_lane_900,setup_slack_ns,0.060975
+wfe_lane_900,power_mw,27.2801
+wfe_lane_900,setup_slack_ns,0.043849
 wfe_lane_900,synth_cells,16120
 wfe_lane_900,timed_endpoints,18838
-wfe_lane_900,wire_length_um,133667
+wfe_lane_900,wire_length_um,134778
 wfe_lane_900_eco,bench_cycles,29481
 wfe_lane_900_eco,bench_flit_to_il_cycles,10
 wfe_lane_900_eco,bench_visit_cycles,7
-wfe_lane_900_eco,cell_area_um2,3111.91
+wfe_lane_900_eco,cell_area_um2,3186.14
 wfe_lane_900_eco,core_area_um2,7692.29
 wfe_lane_900_eco,die_area_um2,8100.09
 wfe_lane_900_eco,excepted_endpoints,0
 wfe_lane_900_eco,exceptions,2
-wfe_lane_900_eco,hold_slack_ns,0.003358
+wfe_lane_900_eco,hold_slack_ns,0.007209
 wfe_lane_900_eco,period_ns,1.111
-wfe_lane_900_eco,power_mw,27.1947
-wfe_lane_900_eco,setup_slack_ns,0.060975
+wfe_lane_900_eco,power_mw,27.2801
+wfe_lane_900_eco,setup_slack_ns,0.043849
 wfe_lane_900_eco,synth_cells,16120
 wfe_lane_900_eco,timed_endpoints,18838
-wfe_lane_900_eco,wire_length_um,133667
+wfe_lane_900_eco,wire_length_um,134778
 wfe_lane_eco,bench_cycles,28651
 wfe_lane_eco,bench_flit_to_il_cycles,10
 wfe_lane_eco,bench_visit_cycles,7
@@ -78,35 +78,35 @@ wfe_top,wire_length_um,278990
 wfe_top_900,bench_cycles,29481
 wfe_top_900,bench_flit_to_il_cycles,10
 wfe_top_900,bench_visit_cycles,7
-wfe_top_900,cell_area_um2,2814.57
+wfe_top_900,cell_area_um2,2779.18
 wfe_top_900,core_area_um2,62883.2
 wfe_top_900,die_area_um2,63994.2
 wfe_top_900,excepted_endpoints,344
 wfe_top_900,exceptions,9
-wfe_top_900,hold_slack_ns,0.007819
+wfe_top_900,hold_slack_ns,0.009087
 wfe_top_900,max_delays_ns,1.111
 wfe_top_900,period_ns,1.111
-wfe_top_900,power_mw,159.496
-wfe_top_900,setup_slack_ns,0.136498
-wfe_top_900,synth_cells,12545
+wfe_top_900,power_mw,159.848
+wfe_top_900,setup_slack_ns,0.103645
+wfe_top_900,synth_cells,12523
 wfe_top_900,timed_endpoints,19068
-wfe_top_900,wire_length_um,286948
+wfe_top_900,wire_length_um,285519
 wfe_top_900_eco,bench_cycles,29481
 wfe_top_900_eco,bench_flit_to_il_cycles,10
 wfe_top_900_eco,bench_visit_cycles,7
-wfe_top_900_eco,cell_area_um2,2814.57
+wfe_top_900_eco,cell_area_um2,2779.18
 wfe_top_900_eco,core_area_um2,62883.2
 wfe_top_900_eco,die_area_um2,63994.2
 wfe_top_900_eco,excepted_endpoints,344
 wfe_top_900_eco,exceptions,9
-wfe_top_900_eco,hold_slack_ns,0.007819
+wfe_top_900_eco,hold_slack_ns,0.009087
 wfe_top_900_eco,max_delays_ns,1.111
 wfe_top_900_eco,period_ns,1.111
-wfe_top_900_eco,power_mw,159.496
-wfe_top_900_eco,setup_slack_ns,0.136498
-wfe_top_900_eco,synth_cells,12545
+wfe_top_900_eco,power_mw,159.847
+wfe_top_900_eco,setup_slack_ns,0.103168
+wfe_top_900_eco,synth_cells,12523
 wfe_top_900_eco,timed_endpoints,19068
-wfe_top_900_eco,wire_length_um,287257
+wfe_top_900_eco,wire_length_um,285635
 wfe_top_eco,bench_cycles,28651
 wfe_top_eco,bench_flit_to_il_cycles,10
 wfe_top_eco,bench_visit_cycles,7
