@@ -195,9 +195,33 @@ foreach iterm [$scan_enable getITerms] {
 set level 0
 while {[llength $sinks] > $scan_enable_fanout} {
     set ordered [serpentine $sinks 1 [expr {int($scan_enable_column * $::dbu)}] 0]
+    # groups of scan_enable_fanout sinks in that order; where the settings give scan_enable_span (um), a group also
+    # ends before a sink that would stretch its box beyond that half perimeter
+    set groups {}
+    if {[info exists scan_enable_span]} {
+        set span [expr {$scan_enable_span * $::dbu}]
+        set group {}
+        foreach sink $ordered {
+            if {[llength $group] > 0} {
+                set xs [concat [lmap member $group {lindex $member 1}] [lindex $sink 1]]
+                set ys [concat [lmap member $group {lindex $member 2}] [lindex $sink 2]]
+                set perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+                if {[llength $group] >= $scan_enable_fanout || $perimeter > $span} {
+                    lappend groups $group
+                    set group {}
+                }
+            }
+            lappend group $sink
+        }
+        lappend groups $group
+    } else {
+        for {set first 0} {$first < [llength $ordered]} {incr first $scan_enable_fanout} {
+            lappend groups [lrange $ordered $first [expr {$first + $scan_enable_fanout - 1}]]
+        }
+    }
     set next {}
-    for {set first 0} {$first < [llength $ordered]} {incr first $scan_enable_fanout} {
-        set group [lrange $ordered $first [expr {$first + $scan_enable_fanout - 1}]]
+    foreach group $groups {
         set name "scan_en_tree_${level}_[llength $next]"
         set buffer [odb::dbInst_create $block $tree_buffer $name]
         set net [odb::dbNet_create $block "${name}_net"]
