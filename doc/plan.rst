@@ -764,9 +764,25 @@ Release 1.2 at 1,111 ps) set the plan, class by class:
 
 No class needs a change of the RTL. The grade is a settings layer over the
 release's flow (``grade/900/``): its constraints, the two synthesis choices
-above, and layout settings arranged by stage. The lane keeps its core of
-124.96 x 61.56 um, where the grade's larger netlist starts at 53.8%, inside
-the 53% band. Each port buffer joins the region under its pin, so that the
-request port buffers stand beside their west-edge pins from the start,
-which release 1.2's frozen base could not do (*Request port buffers beside
-their pins*). The results are in *900 MHz grade*.
+above, and layout settings arranged by stage:
+
+* floorplan: the lane keeps its core of 124.96 x 61.56 um, where the
+  grade's larger netlist starts at 53.8%, inside the 53% band;
+* pins: every pin of the lane and the top where release 1.2 has it, from
+  pin files written from release 1.2's routed layouts, and the revised
+  request pins from release 1.2's x = 8.076 um, so that nothing at a
+  boundary moves;
+* repair after placement: each port buffer joins the region under its pin,
+  so that the request port buffers stand beside their west-edge pins from
+  the start, which release 1.2's frozen base could not do (*Request port
+  buffers beside their pins*);
+* hold repair: the lane to 15 ps rather than 10, since the fixed pins left
+  its final hold at +4.4 ps in the flow's timing.
+* scan stitch: at the top, each leaf group of the scan-enable tree also
+  ends at a half perimeter of 60 um, since one leaf of 24 flops in a sparse
+  column of the grade's top spanned 284 um and broke the slew limit at
+  sign-off (354.7 ps against 320 ps).
+
+The results, class by class, are in *900 MHz grade*: the lane's distance
+adders go from -58.6 ps to +36.8 ps in the flow's timing and the lane to
++43.8 ps at sign-off, and every top class keeps 100 ps or more.

@@ -136,6 +136,25 @@ revised top then equals release 1.2's in name, layer, box and status
 the flow's timing and left its hold at +4.4 ps, so the grade's lane repairs
 hold to 15 ps (1,131 hold buffers, 62.1% final utilization).
 
+The scan-enable tree of the top
+-------------------------------
+
+The first clean run of the grade (*make signoff of release 1.3*, at commit
+0df4599) failed the top and the revised top on one electrical item: the
+scan enable of ``u_req.req_data[48]`` slewed 354.7 ps at SS against the
+320 ps limit, in both modes. Its leaf buffer ``scan_en_tree_0_113``, at
+x 54.6 um, y 262.2 um, drove 24 flops from y 24.3 to 308.1 um over 360 um
+of wire: the tree groups the flops 24 at a time along 10 um columns, and
+the grade's column at x 30 to 40 um holds few flops over the whole height.
+The flow's own timing had not flagged it. The grade now ends a leaf group
+also at a half perimeter of 60 um (``scan_enable_span`` at the top; the
+lane, which passed, is unchanged byte for byte). The top's tree then has
+166 leaf buffers against 163, and the rebuilt top and revised top pass the
+sign-off's electrical, slack, routing, placement, size, parasitics,
+exceptions, constrained and power checks (``--only`` runs, which wrote the
+tops' rows of ``runs/signoff.csv``): setup +150.8 ps (revised top +142.4 ps), hold +6.9 ps at FF, power 159.9 mW with the lanes. Their whole sign-off
+and a clean run of the grade are still to run.
+
 Port buffers beside their pins
 ------------------------------
 
@@ -157,26 +176,33 @@ grade, revision, release pins   1.31 um                       1.49 um
 Before and after at 1,111 ps
 ----------------------------
 
-The same readings on the grade's final databases, with the sign-off's
-figures of the first whole pass.
+The same readings on the grade's final databases (release 1.2's pins, the
+lane's hold repaired to 15 ps), with the sign-off's timing of those
+layouts (its ``--only`` runs that wrote the grade's rows of
+``runs/signoff.csv``; the clean run is in *make signoff of release 1.3*).
 
 ====================== ====== ====================== ====================== ======================
 class                  level  release 1.2 at 1,111   grade (flow timing)    grade (sign-off)
 ====================== ====== ====================== ====================== ======================
-distance adders        lane   -58.6 ps               +54.8 ps               lane setup +61.0 ps
-other                  lane   +46.0 ps               +147.1 ps
-hold at FF             lane   +7.1 ps                +4.0 ps                +3.4 ps
-response to unpacker   top    +47.6 ps               +141.2 ps              top setup +136.5 ps
-fill to crossbar       top    +81.0 ps               +123.3 ps
-``req_ready``          top    +85.3 ps               +132.8 ps
-response inputs, 680   rev.   +141.8 ps              +144.2 ps
-lists out, 500         top    +350.1 ps              +347.7 ps
-lists out, 625         rev.   +225.1 ps              +222.7 ps
-requests out           top    +240.6 ps              +270.5 ps
-requests out           rev.   +232.5 ps              +275.8 ps
-other                  top    +106.4 ps              +141.4 ps
-hold at FF             top    +10.4 ps               +8.5 ps                +7.8 ps
+distance adders        lane   -58.6 ps               +36.8 ps               lane setup +43.8 ps
+other                  lane   +46.0 ps               +129.4 ps
+hold at FF             lane   +7.1 ps                +8.7 ps                +7.2 ps
+response to unpacker   top    +47.6 ps               +164.0 ps              top setup +103.6 ps
+fill to crossbar       top    +81.0 ps               +157.3 ps
+``req_ready``          top    +85.3 ps               +101.1 ps
+response inputs, 680   rev.   +141.8 ps              +142.1 ps              revised top +103.2 ps
+lists out, 500         top    +350.1 ps              +344.5 ps
+lists out, 625         rev.   +225.1 ps              +219.5 ps
+requests out           top    +240.6 ps              +235.4 ps
+requests out           rev.   +232.5 ps              +239.8 ps
+other                  top    +106.4 ps              +152.3 ps
+hold at FF             top    +10.4 ps               +9.5 ps                +9.1 ps
 ====================== ====== ====================== ====================== ======================
+
+The lane's worst path is now ``u_nodebuf.center_second[32]`` to
+``units[6].u_otu.distance[24]`` in the flow's timing, the node buffer's
+read into a distance adder. The sign-off's worst top path is its own pick of
+the same classes.
 
 First whole pass: sign-off figures
 ----------------------------------

@@ -78,35 +78,35 @@ wfe_top,wire_length_um,278990
 wfe_top_900,bench_cycles,29481
 wfe_top_900,bench_flit_to_il_cycles,10
 wfe_top_900,bench_visit_cycles,7
-wfe_top_900,cell_area_um2,2779.18
+wfe_top_900,cell_area_um2,2770.21
 wfe_top_900,core_area_um2,62883.2
 wfe_top_900,die_area_um2,63994.2
 wfe_top_900,excepted_endpoints,344
 wfe_top_900,exceptions,9
-wfe_top_900,hold_slack_ns,0.009087
+wfe_top_900,hold_slack_ns,0.006905
 wfe_top_900,max_delays_ns,1.111
 wfe_top_900,period_ns,1.111
-wfe_top_900,power_mw,159.848
-wfe_top_900,setup_slack_ns,0.103645
+wfe_top_900,power_mw,159.893
+wfe_top_900,setup_slack_ns,0.150778
 wfe_top_900,synth_cells,12523
 wfe_top_900,timed_endpoints,19068
-wfe_top_900,wire_length_um,285519
+wfe_top_900,wire_length_um,284532
 wfe_top_900_eco,bench_cycles,29481
 wfe_top_900_eco,bench_flit_to_il_cycles,10
 wfe_top_900_eco,bench_visit_cycles,7
-wfe_top_900_eco,cell_area_um2,2779.18
+wfe_top_900_eco,cell_area_um2,2770.21
 wfe_top_900_eco,core_area_um2,62883.2
 wfe_top_900_eco,die_area_um2,63994.2
 wfe_top_900_eco,excepted_endpoints,344
 wfe_top_900_eco,exceptions,9
-wfe_top_900_eco,hold_slack_ns,0.009087
+wfe_top_900_eco,hold_slack_ns,0.006905
 wfe_top_900_eco,max_delays_ns,1.111
 wfe_top_900_eco,period_ns,1.111
-wfe_top_900_eco,power_mw,159.847
-wfe_top_900_eco,setup_slack_ns,0.103168
+wfe_top_900_eco,power_mw,159.892
+wfe_top_900_eco,setup_slack_ns,0.142393
 wfe_top_900_eco,synth_cells,12523
 wfe_top_900_eco,timed_endpoints,19068
-wfe_top_900_eco,wire_length_um,285635
+wfe_top_900_eco,wire_length_um,284649
 wfe_top_eco,bench_cycles,28651
 wfe_top_eco,bench_flit_to_il_cycles,10
 wfe_top_eco,bench_visit_cycles,7
