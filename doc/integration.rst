@@ -1,7 +1,8 @@
 Rockrose-WFE tile: integration notes
 ====================================
 
-The tile (``wfe_top``) is delivered as one hard macro in ASAP7 for 800 MHz.
+The tile (``wfe_top``) is delivered as one hard macro in ASAP7 for 800 MHz,
+and is being built as a 900 MHz grade too (section *900 MHz grade*).
 It contains its four walk lanes (``wfe_lane``, instances ``u_lane0`` to
 ``u_lane3``) and its five cache SRAMs, so the chip places and routes only
 the top's outline. The ports and registers are specified in *Rockrose-WFE
@@ -341,3 +342,30 @@ No separate typical-corner extraction exists, crosstalk was not analysed,
 and the timing model's handling of the clock crossings was not checked.
 The revision's timing models were not compared with the base's line by
 line.
+
+900 MHz grade
+-------------
+
+Release 1.3 adds a 900 MHz grade of the same tile. ``make signoff-900``
+writes its views to ``build/900/handoff/base/`` and
+``build/900/handoff/eco/``, with the same files and manifest as above. For
+chip integration the grade differs from the release in timing alone:
+
+* Outline, macro places and every pin of the lane, the top and the revised
+  top are release 1.2's, in name, layer, box and status (the grade places
+  its pins from files written from release 1.2's routed layouts; the final
+  DEFs were compared pin by pin). The grade drops into the same chip
+  floorplan in both revisions.
+* The core clock is 1,111 ps in function mode. The port budgets are the
+  same in ps, so each leaves less time inside the tile (implementation
+  plan, *900 MHz grade*). The crossings between ``clk`` and ``pclk`` and the
+  asynchronous resets are bounded by ``set_max_delay 1111`` in both modes.
+* The macro powers of the limits scale by 9/8 with the clock. The lane
+  draws 27.28 mW at the workload and the tile 159.9 mW, against 24.22 and
+  142.1 mW at 800 MHz (the sign-off's power, an estimate).
+
+The grade is not signed off, so its views are not for integration yet. In
+*make signoff of release 1.3 candidate 0df4599* its lane and lane revision
+gave SIGNOFF PASS, and its top and revised top failed one electrical item
+(a scan-enable slew), which commit c8cbe14 mends; the whole sign-off of the
+mended tops and the grade's clean run are still to run (*900 MHz grade*).

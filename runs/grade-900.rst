@@ -177,9 +177,10 @@ Before and after at 1,111 ps
 ----------------------------
 
 The same readings on the grade's final databases (release 1.2's pins, the
-lane's hold repaired to 15 ps), with the sign-off's timing of those
-layouts (its ``--only`` runs that wrote the grade's rows of
-``runs/signoff.csv``; the clean run is in *make signoff of release 1.3*).
+lane's hold repaired to 15 ps, the top's scan-enable leaves bounded), with
+the sign-off's timing of those layouts: the lane's from the clean run of
+the grade (*make signoff of release 1.3 candidate 0df4599*), the tops' from
+the sign-off's ``--only`` runs on the rebuilt tops of commit c8cbe14.
 
 ====================== ====== ====================== ====================== ======================
 class                  level  release 1.2 at 1,111   grade (flow timing)    grade (sign-off)
@@ -187,22 +188,23 @@ class                  level  release 1.2 at 1,111   grade (flow timing)    grad
 distance adders        lane   -58.6 ps               +36.8 ps               lane setup +43.8 ps
 other                  lane   +46.0 ps               +129.4 ps
 hold at FF             lane   +7.1 ps                +8.7 ps                +7.2 ps
-response to unpacker   top    +47.6 ps               +164.0 ps              top setup +103.6 ps
-fill to crossbar       top    +81.0 ps               +157.3 ps
-``req_ready``          top    +85.3 ps               +101.1 ps
-response inputs, 680   rev.   +141.8 ps              +142.1 ps              revised top +103.2 ps
-lists out, 500         top    +350.1 ps              +344.5 ps
-lists out, 625         rev.   +225.1 ps              +219.5 ps
-requests out           top    +240.6 ps              +235.4 ps
-requests out           rev.   +232.5 ps              +239.8 ps
-other                  top    +106.4 ps              +152.3 ps
-hold at FF             top    +10.4 ps               +9.5 ps                +9.1 ps
+response to unpacker   top    +47.6 ps               +147.3 ps              top setup +150.8 ps
+fill to crossbar       top    +81.0 ps               +149.5 ps
+``req_ready``          top    +85.3 ps               +146.4 ps
+response inputs, 680   rev.   +141.8 ps              +143.7 ps              revised top +142.4 ps
+lists out, 500         top    +350.1 ps              +348.8 ps
+lists out, 625         rev.   +225.1 ps              +223.7 ps
+requests out           top    +240.6 ps              +232.6 ps
+requests out           rev.   +232.5 ps              +241.3 ps
+other                  top    +106.4 ps              +146.3 ps
+hold at FF             top    +10.4 ps               +6.6 ps                +6.9 ps
 ====================== ====== ====================== ====================== ======================
 
 The lane's worst path is now ``u_nodebuf.center_second[32]`` to
 ``units[6].u_otu.distance[24]`` in the flow's timing, the node buffer's
-read into a distance adder. The sign-off's worst top path is its own pick of
-the same classes.
+read into a distance adder; the revised top's worst is its response input
+at 680 ps. The top's worst hold is the response input ``rsp_valid`` at its
+0 ps hold budget.
 
 First whole pass: sign-off figures
 ----------------------------------
@@ -236,13 +238,14 @@ clock. Own checks of both revisions passed: floorplan (lane utilization
 Hold margin
 -----------
 
-The flow repairs hold to a margin of 10 ps. At sign-off the lane keeps
-+3.4 ps at FF, on the input ``fill_data[48]`` to ``u_fill.word_data[48]``
-(release 1.2: +5.8 ps), and the top +7.8 ps. The loss from the last repair
-to sign-off has the causes that *Lane hold margin from global route to
-sign-off* traced: extraction, and the port budget's reference register,
-which the flow and the sign-off pick apart. Hold is met; the margin is
-listed as a weakness and was not repaired further.
+The flow repairs hold to a margin of 10 ps, and the grade's lane to 15 ps.
+At sign-off the lane keeps +7.2 ps at FF (release 1.2: +5.8 ps; the first
+whole pass, repaired to 10 ps with the pin placer's pins: +3.4 ps), and the
+rebuilt top +6.9 ps. The loss from the last repair to sign-off has the
+causes that *Lane hold margin from global route to sign-off* traced:
+extraction, and the port budget's reference register, which the flow and
+the sign-off pick apart. Hold is met; the lane's 15 ps costs 1,131 hold
+buffers against 355 at 10 ps, and the margins are listed as a weakness.
 
 Mutants
 -------

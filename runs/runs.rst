@@ -63,4 +63,15 @@ make signoff 1.2, rev.    top   sign-off      +194.7   0        +9.2      --    
 900 first pass, sign-off  lane  sign-off      +61.0    0        +3.4      --                0   3,112      *900 MHz grade*
 900 first pass, sign-off  top   sign-off      +136.5   0        +7.8      --                0   2,815      *900 MHz grade*
 900 first pass, sign-off  rev.  sign-off      +136.5   0        +7.8      --                0   2,815      *900 MHz grade*
+900, release pins         lane  GDS           +33.1    0        +4.4      --                0   --         *900 MHz grade*
+900, lane hold to 15 ps   lane  GDS           +36.8    0        +10.2     --                0   3,186      *900 MHz grade*
+900, release pins         top   GDS           +100.9   0        +11.5     --                0   --         *900 MHz grade*
+900, scan-enable span     top   GDS           +134.8   0        +10.8     --                0   2,770      *900 MHz grade*
+900 clean run, sign-off   lane  sign-off      +43.8    0        +7.2      --                0   3,186      *make signoff of release 1.3 candidate 0df4599*
+900 clean run, sign-off   top   sign-off      +103.6   0        +9.1      --                0   2,779      *make signoff of release 1.3 candidate 0df4599* (FAIL)
+900 rebuilt top, --only   top   sign-off      +150.8   0        +6.9      --                0   2,770      *900 MHz grade*
+900 rebuilt top, --only   rev.  sign-off      +142.4   0        +6.9      --                0   2,770      *900 MHz grade*
+800 clean run 0df4599     lane  sign-off      +89.7    0        +5.8      --                0   3,069      *make signoff of release 1.3 candidate 0df4599*
+800 clean run 0df4599     top   sign-off      +194.7   0        +9.2      --                0   2,809      *make signoff of release 1.3 candidate 0df4599*
+800 clean run 0df4599     rev.  sign-off      +194.7   0        +9.2      --                0   2,809      *make signoff of release 1.3 candidate 0df4599*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================

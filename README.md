@@ -7,29 +7,54 @@ interaction lists to four force pipelines. Four hardened walk lanes
 (`wfe_lane`, each with a node buffer in two 256x64 banks and two 32x46 stack
 macros) sit under a shared top (`wfe_top`: response unpacker, 8-entry miss
 table, 1,024-node four-way cache in five 256x128 macros, crossbar, request
-port and APB registers). It is built in ASAP7 at 800 MHz.
+port and APB registers). It is built in ASAP7 at 800 MHz, and as a 900 MHz
+grade of the same design.
 
 <img src="runs/wfe_top_layout.png" alt="wfe_top routed, the four lanes on the east side" width="200">
 <img src="runs/wfe_lane_layout.png" alt="wfe_lane routed, the two node buffer banks at the west edge" width="360">
 
-**Status.** Release 1.2 is declared at commit acdb07c, and the design is
-**signed off**. `make signoff`, run once as one command on a clean checkout
-of that commit with nothing built before it, built both levels from the RTL
-to GDS, signed off the base and the revision at both levels, ran the own
-checks and the flat timing of the tile, and built the hand-off views of both
-revisions in 92.0 minutes (*make signoff of release 1.2 at commit
-acdb07c*). Every level of both revisions gave **SIGNOFF PASS**, the pending
-list is empty, and every own check passes. Both hand-off manifests name the
-clean commit acdb07c. RTL freeze stands at commit e590d63: release 1.2
-changed nothing under `rtl/`.
+The 900 MHz grade, not yet signed off (the lane of the clean run on commit 0df4599, the top rebuilt at commit c8cbe14):
 
-Release 1.2 differs from release 1.1 in the lane limits, which now name a
-power only for the macros that the lane holds, so the sign-off judges the
-lane's power and static drop itself; in the top, which takes each lane's
-power from the lane's own run; in the revision, whose request port buffers
-now stand beside their new pins; and in `make signoff`, which keeps the
-committed tree unchanged until the manifests are written. The commits after
-acdb07c change records and documents only.
+<img src="runs/wfe_top_900_layout.png" alt="wfe_top of the 900 MHz grade, routed" width="200">
+<img src="runs/wfe_lane_900_layout.png" alt="wfe_lane of the 900 MHz grade, routed" width="360">
+
+**Status.** Release 1.2 (commit acdb07c) is the signed-off release.
+Release 1.3, release 1.2's design plus a 900 MHz grade of the same tile
+(1,111 ps at SS, 0.63 V, 100 C, hold at FF) from the same RTL, outlines,
+macro places and pins in both revisions, is **not yet declared**: its grade
+is not signed off. On the candidate commit 0df4599, one clean `make
+signoff` (800 MHz) and one clean `make signoff-900` ran side by side (*make
+signoff of release 1.3 candidate 0df4599*). The 800 MHz run gave SIGNOFF PASS at all four of release 1.2's
+configurations, passed every own check, and wrote release 1.2's figures and
+pictures again exactly (158.2 minutes). The grade gave SIGNOFF
+PASS at its lane and lane revision, and SIGNOFF FAIL at its top and revised
+top on one electrical item: the scan enable of `u_req.req_data[48]` slewed
+354.7 ps against the 320 ps limit, behind a scan-enable leaf buffer that
+drove 24 flops over 284 um. Commit c8cbe14 ends each leaf group of the top's
+scan-enable tree at 60 um as well; the rebuilt top and revised top pass the
+sign-off's electrical, timing, power, routing and placement checks run
+alone (setup +150.8 and +142.4 ps, hold +6.9 ps), and the lane and release
+1.2's layouts come out byte for byte as before. Their whole sign-off, and
+one clean `make signoff-900` on the commit that declares release 1.3, are
+still to run (*900 MHz grade*, The scan-enable tree of the top).
+
+Release 1.3 changes only how the flow is set up: the constraints take the
+core period from the file that sources them, a grade adds a layer of
+settings (`grade/900/`), and stages take options that only the grade sets:
+a fixed lane core, pins from a pin file, a bound on the scan-enable tree's
+leaves and fixed revised request pins. Release
+1.2's synthesized netlists, routed layouts and extractions of the base and
+the revision come out of it byte for byte as before, and its own checks and
+sign-off figures are unchanged. Release 1.2's base lane was rebuilt
+from commit c8cbe14 and compared byte for byte as well.
+
+Release 1.2 (commit acdb07c) was signed off at every level of both
+revisions in its own clean `make signoff` (*make signoff of release 1.2 at
+commit acdb07c*). It differed from release 1.1 in the lane limits, which
+name a power only for the macros that the lane holds; in the top, which
+takes each lane's power from the lane's own run; in the revision, whose
+request port buffers stand beside their new pins; and in `make signoff`,
+which keeps the committed tree unchanged until the manifests are written.
 
 Release 1.1 (commit cce7ac9) stays buildable. It was judged against the
 earlier lane limits, which named a power for a `fakeram_256x128` that the
@@ -48,42 +73,48 @@ The tools and the steps that each runs are in `tools/README.rst`.
 
 ## Targets and results
 
-Figures come from *make signoff of release 1.2 at commit acdb07c* unless the
-row says otherwise. *Sign-off* is the whole `signoff run` of that level,
+The release's figures come from *make signoff of release 1.2 at commit
+acdb07c*, which the 800 MHz run on commit 0df4599 reproduced (*make signoff
+of release 1.3 candidate 0df4599*), unless the row says otherwise. The last
+column before the runs gives the 900 MHz grade's figures at 1,111 ps, as
+lane / top / revised top / tile: the lane's from the clean run of the grade
+on commit 0df4599 (same record), the tops' from the sign-off's checks run
+alone on the rebuilt tops of commit c8cbe14, and flow timing from *900 MHz
+grade*. The grade is not signed off. *Sign-off* is the whole `signoff run` of that level,
 and its figures are in `runs/signoff.csv`. *Checks* are the project's own
 (`checks/`), on the placed databases unless the row says otherwise. SRAM
 paths rest on the kit's typical-only SRAM views, and power and IR drop on
 the specification's macro powers, so those figures are estimates.
 
-| target (specification) | limit | lane | top, base | top, revision | tile, base / revision | run |
-|---|---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1,250 ps, setup slack >= 0 | +89.7 ps | +194.7 ps | +194.7 ps | +80.4 / +80.4 ps flat | sign-off; flat timing |
-| hold at FF (and SS, TT) | slack >= 0 | +5.8 ps | +9.2 ps | +9.2 ps | +8.6 / +8.6 ps flat | sign-off; flat timing |
-| scan shift mode at 100 MHz, setup | slack >= 0 | +5,425 ps | +447.3 ps | +447.3 ps | +438.8 / +438.8 ps flat | sign-off; flat timing |
-| response in (revision 680 ps) | slack >= 0 | | +460.5 ps at 500 ps | +280.5 ps at 680 ps | | flow timing of release 1.1 (*Revision on release 1.1's base*); sign-off slack in 1.2 |
-| interaction lists out (revision 625 ps) | slack >= 0 | 685 ps budget from the start | +485.8 ps at 500 ps | +360.8 ps at 625 ps | | flow timing of release 1.1; sign-off slack in 1.2 |
-| request pins | west third of the south edge (revision) | | west edge, M4 | 66 on M5, x 8.1 to 33.0 um of 68.8 um; port buffers 1.3 to 1.5 um from their pins | | checks (revision pins); *Request port buffers beside their pins* |
-| clock arrivals of the revision | within 5 ps of the base | 0.00 ps | | 0.27 ps (slow), 0.17 ps (fast) | | checks (revision clocks) |
-| instances changed by the revision | 3% of each level | 0 of 18,836 | | 66 moved of 24,914 (0.26%), clock tree unchanged | | checks (revision disturbance) |
-| uncertainty, port budgets, 5% derates | as locked | applied | applied | applied, revised budgets judged | | sign-off sdc, constrained |
-| clock skew | 100 ps | 26.2 ps | 33.3 ps | 33.3 ps | 59.9 ps flat, both | sign-off; flat timing |
-| clock insertion delay | 595 ps | 173 ps | 318 ps | 318 ps | 358 ps flat (late), both | sign-off; flat timing |
-| static IR drop per rail | 3% (1.5% a level) | 0.49% (VDD), 0.45% (VSS) | 0.77% (VDD), 0.48% (VSS) | same | lane and top add to 1.26% | sign-off ir |
-| power (workload, TT) | | 24.22 mW | 142.1 mW (lanes at their own 24.22 mW) | same | | sign-off power |
-| SLVT share of cells | 35% | 2.9% | 0.1% | | 2.3% | checks (placed) |
-| lane visit loop (8 units) | 7 cycles | 7 | | | | testbench workload |
-| response flit to interaction-list entry | 12 cycles | | | | 10 | testbench workload |
-| channels between lanes | 12 um | | 5.98 um | same | | checks |
-| top outline | about 1.5:1, taller N-S | | 1.504:1 (206.28 x 310.23 um) | same | | checks |
-| lane outline | 2:1, wider E-W | 1.995:1 (127.12 x 63.72 um) | | | | checks |
-| lane starting utilization | 53% | 53.0% | | | | checks |
-| lane die area (goal at RTL freeze) | at most 8,300 um2 | 8,099.8 um2 | | | | sign-off goals |
-| cells (estimate) | lane 26,000, top 15,000, tile 119,000 | 15,340 | 12,476 | 12,476 | 73,836 synthesized | sign-off size, levels |
-| SRAM macros | 17 | 4 | 5 | 5 | 21 (node buffer in two banks) | sign-off macros |
-| routing layers | lane M1-M6, top M1-M7 | M6 | M7 | M7 | | sign-off routing; checks |
-| DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | | sign-off drc, lvs, routing |
-| coverage (lines, branches) | 90% | 99.4%, 98.9% | 99.7%, 99.5% | 99.7%, 99.5% | | sign-off coverage |
-| mutants (all, control) | 26 of 30, 14 of 20 | 28, 20 | 29, 20 | 29, 20 | | sign-off mutants |
+| target (specification) | limit | lane | top, base | top, revision | tile, base / revision | 900 MHz grade: lane / top / revision / tile | run |
+|---|---|---|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 1,250 ps, setup slack >= 0 | +89.7 ps | +194.7 ps | +194.7 ps | +80.4 / +80.4 ps flat | 1,111 ps: +43.8 / +150.8 / +142.4 ps; +36.7 ps flat | sign-off; flat timing |
+| hold at FF (and SS, TT) | slack >= 0 | +5.8 ps | +9.2 ps | +9.2 ps | +8.6 / +8.6 ps flat | +7.2 / +6.9 / +6.9 ps; +9.0 ps flat | sign-off; flat timing |
+| scan shift mode at 100 MHz, setup | slack >= 0 | +5,425 ps | +447.3 ps | +447.3 ps | +438.8 / +438.8 ps flat | +5,425 / +321.9 / +321.9 ps; +317.3 ps flat | sign-off; flat timing |
+| response in (revision 680 ps) | slack >= 0 |  | +460.5 ps at 500 ps | +280.5 ps at 680 ps |  | +323.9 ps at 500 ps, +143.7 ps at 680 ps (flow timing) | flow timing of release 1.1 (*Revision on release 1.1's base*); sign-off slack in 1.2 |
+| interaction lists out (revision 625 ps) | slack >= 0 | 685 ps budget from the start | +485.8 ps at 500 ps | +360.8 ps at 625 ps |  | +348.8 ps at 500 ps, +223.7 ps at 625 ps (flow timing) | flow timing of release 1.1; sign-off slack in 1.2 |
+| request pins | west third of the south edge (revision) |  | west edge, M4 | 66 on M5, x 8.1 to 33.0 um of 68.8 um; port buffers 1.3 to 1.5 um from their pins |  | x 8.1 to 33.0 um, as release 1.2; port buffers 1.3 to 1.5 um from their pins (base: 2.7 um mean, 6.0 um at most) | checks (revision pins); *Request port buffers beside their pins* |
+| clock arrivals of the revision | within 5 ps of the base | 0.00 ps |  | 0.27 ps (slow), 0.17 ps (fast) |  | 0.00 / 0.24 ps (slow), 0.16 ps (fast) | checks (revision clocks) |
+| instances changed by the revision | 3% of each level | 0 of 18,836 |  | 66 moved of 24,914 (0.26%), clock tree unchanged |  | 0 / 66 moved of 24,769 (0.27%), clock tree unchanged | checks (revision disturbance) |
+| uncertainty, port budgets, 5% derates | as locked | applied | applied | applied, revised budgets judged |  | applied, crossings bounded by 1,111 ps | sign-off sdc, constrained |
+| clock skew | 100 ps | 26.2 ps | 33.3 ps | 33.3 ps | 59.9 ps flat, both | 18.6 ps lane; 29.1 ps flat | sign-off; flat timing |
+| clock insertion delay | 595 ps | 173 ps | 318 ps | 318 ps | 358 ps flat (late), both | 176 ps lane; 333 ps flat | sign-off; flat timing |
+| static IR drop per rail | 3% (1.5% a level) | 0.49% (VDD), 0.45% (VSS) | 0.77% (VDD), 0.48% (VSS) | same | lane and top add to 1.26% | 0.47%, 0.59% lane; tops not run since the fix (0.87%, 0.59% before it) | sign-off ir |
+| power (workload, TT) |  | 24.22 mW | 142.1 mW (lanes at their own 24.22 mW) | same |  | 27.28 / 159.9 mW (macros at 9/8 of their 800 MHz powers) | sign-off power |
+| SLVT share of cells | 35% | 2.9% | 0.1% |  | 2.3% | 5.0% / 4.9% / - / 5.0% | checks (placed) |
+| lane visit loop (8 units) | 7 cycles | 7 |  |  |  | 7 | testbench workload |
+| response flit to interaction-list entry | 12 cycles |  |  |  | 10 | 10 | testbench workload |
+| channels between lanes | 12 um |  | 5.98 um | same |  | 5.98 um | checks |
+| top outline | about 1.5:1, taller N-S |  | 1.504:1 (206.28 x 310.23 um) | same |  | 206.28 x 310.23 um, pins as release 1.2 | checks |
+| lane outline | 2:1, wider E-W | 1.995:1 (127.12 x 63.72 um) |  |  |  | 127.12 x 63.72 um, pins as release 1.2 | checks |
+| lane starting utilization | 53% | 53.0% |  |  |  | 53.8% | checks |
+| lane die area (goal at RTL freeze) | at most 8,300 um2 | 8,099.8 um2 |  |  |  | 8,100.1 um2 | sign-off goals |
+| cells (estimate) | lane 26,000, top 15,000, tile 119,000 | 15,340 | 12,476 | 12,476 | 73,836 synthesized | 16,111 / 12,518 / 12,518; 76,962 synthesized (before the fix) | sign-off size, levels |
+| SRAM macros | 17 | 4 | 5 | 5 | 21 (node buffer in two banks) | 4 / 5 / 5; 21 | sign-off macros |
+| routing layers | lane M1-M6, top M1-M7 | M6 | M7 | M7 |  | M6 / M7 / M7 | sign-off routing; checks |
+| DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |  | lane 0, pass, 0; tops: router 0, DRC and LVS not run since the fix | sign-off drc, lvs, routing |
+| coverage (lines, branches) | 90% | 99.4%, 98.9% | 99.7%, 99.5% | 99.7%, 99.5% |  | 99.4%, 98.9% / 99.7%, 99.5% / same | sign-off coverage |
+| mutants (all, control) | 26 of 30, 14 of 20 | 28, 20 | 29, 20 | 29, 20 |  | 28, 20 / 29, 19 / 29, 19 (control mutant 106 survives at 1.112 ns) | sign-off mutants |
 
 The tile has 21 macros against the specification's estimate of 17, because
 each lane holds its node buffer in two `fakeram_256x64` banks: one 84 um
@@ -92,6 +123,24 @@ turned R90 failed at its pin face (*Lane floorplan with the node buffer in
 two banks*).
 
 ## Closed and open
+
+Done for release 1.3, which is not yet declared: the grade's limits copied from the lock; the plan's
+grade section with what each budget leaves at 1,111 ps and the plan by path
+class (implementation plan, *900 MHz grade*); the grade as a variant of the
+flow (`make GRADE=900`, `make signoff-900`, settings in `grade/900/`, build
+in `build/900`); the lane's distance adders closed in synthesis (-58.6 ps in
+release 1.2's layout at 1,111 ps, +54.8 ps in the grade's flow timing and
++43.8 ps at sign-off with release 1.2's pins) by an aim of 90% of the
+period with both flavours; every pin of the grade's lane, top and revised
+top equal to release 1.2's; the grade's base with the request port buffers
+beside their west-edge pins (2.7 um on the mean, against 29.7 um in release
+1.2); the grade's revision by the same `eco/` script; the grade's own
+checks of both revisions; the grade's records (*900 MHz grade*).
+
+Open: the grade's top and revised top, whose whole sign-off failed on one
+slew item in the clean run and whose fix has passed the sign-off's checks
+run alone but not a whole run; one clean `make signoff-900` and the
+declaration of release 1.3. Release 1.2's pending list stays empty.
 
 Closed in release 1.2: the lane's power and static drop judged by the
 sign-off (24.22 mW; 0.49% and 0.45% of 1.5%), with the own stand-in drop
@@ -105,7 +154,7 @@ the lane's hold margin traced from the last repair to sign-off (*Lane hold
 margin from global route to sign-off*); one clean `make signoff` with every
 level at SIGNOFF PASS.
 
-Open: nothing on the pending list.
+Open after release 1.2: nothing on the pending list.
 
 Weaknesses that stand, with their reasons in the records:
 
@@ -124,6 +173,24 @@ Weaknesses that stand, with their reasons in the records:
 * The response inputs take 566 of the top's 987 hold buffers, because their
   locked 0 ps hold budget under the 5% derates now needs two or three hold
   cells an end (*Hold buffers of the top by class*, Release 1.1).
+* The grade's lane keeps +7.2 ps of hold at FF at sign-off after a repair
+  to 15 ps, at the cost of 1,131 hold buffers, and the grade's top +6.9 ps
+  after a repair to 10 ps. The causes of the loss are the release's
+  (*900 MHz grade*, Hold margin).
+* In the grade, control mutant 106 (the held table's release in
+  `top_cache.sv`) survives the locked top bench, which caught it at
+  1.25 ns; the likely cause is the fixed 10 ns APB clock against the faster
+  core clock. No own bench for it was written (*900 MHz grade*, Mutants).
+* The top's request registers' region overlaps lane 3's register region at
+  x 57.1 to 69.1 um, y 18.8 to 25.1 um. A cell of either group left there
+  fails the sign-off's placement check, as one did on a trial top of the
+  grade; the final layouts of both grades have none there.
+* The grade's base request port buffers stand 6.0 um at most from their
+  pins (2.7 um on the mean): 66 buffers in the rows beside a 24 um band of
+  pins.
+* The grade's pins come from pin files written from release 1.2's routed
+  layouts and committed; a change of release 1.2's pins would need them
+  written again (`grade/pins.py`).
 * The lane's final hold at FF (+5.8 ps) lies under its own 10 ps repair margin,
   though met. The loss from the last repair to sign-off reaches 10.0 ps, and
   3 ps of it comes from the flow and the sign-off counting the port budgets
@@ -146,7 +213,9 @@ model's self-check and the generated cases; the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels; the lane through
 placement and its equivalence with the RTL; the top through placement; the
 early sign-off on both placed designs; and the project's own checks of the
-placed designs. `make model` runs the protocol models (outside CI).
+placed designs. `make model` runs the protocol models (outside CI). CI
+checks the release at 800 MHz alone: the 900 MHz grade is checked by its
+own `make signoff-900` target alone.
 
 `make signoff` runs `make signoff-base`, `make signoff-revision` and
 `make records`, and goes on past a failing step, failing at the end. The
@@ -170,6 +239,18 @@ it). `make records` then copies the main sign-off figures into
 `build/pictures/`, into `runs/`. `make -n signoff` prints the steps and
 runs none. Nothing built is committed.
 
+`make signoff-900` runs the same steps for the 900 MHz grade, as
+`make GRADE=900 BUILD=build/900 signoff`: `grade/900/grade.mk` names the
+grade's constraints (`grade/900/constraints/`, `grade/900/eco/`), its
+synthesis choices and its layout settings (`grade/900/settings.tcl`, read
+after each level's own), the sign-off configurations
+`signoff/wfe_lane_900.toml`, `wfe_top_900.toml` and their `_eco` revisions,
+and design files with the core clock at 1.111 ns, which `grade/period.py`
+writes into the build. Any other target runs on the grade with
+`make GRADE=900 BUILD=build/900 TARGET`. `make records` keeps the other
+configurations' rows of `runs/signoff.csv` and writes the pictures under
+each configuration's name.
+
 The project needs the machine's `signoff` command, the synthesis,
 place-and-route, simulation and equivalence tools named with their versions
 and steps in `tools/README.rst`, OpenROAD (pictures), Yosys, Verilator,
@@ -185,6 +266,7 @@ should be a link to a folder outside the checkout.
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, scan, placement, clock tree, routing and GDS stages |
 | `eco/` | the revision: its constraints, limits and layout stage |
+| `grade/` | the 900 MHz grade's settings layer, constraints and design-file writer |
 | `handoff/` | the hand-off views and their port reading |
 | `tools/` | the tool-specific make macros, synthesis script and hooks |
 | `checks/` | the project's own checks |
