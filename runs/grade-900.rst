@@ -53,9 +53,9 @@ other                  top    +106.4       8,382       ``u_cache.pending_node[22
 
 Hold at FF: lane +7.1 ps (``fill_data[44]`` to ``u_fill.word_data[44]``),
 top +10.4 ps. Only the lane's distance adders miss. At 1,250 ps synthesis
-had met its estimate with each unit's 16-bit distance operator built small,
-before a shift, ending at about 964 ps of its estimate, and the 22-bit sums
-of 18 rows built small, ending at about 993 ps; in the layout those became
+had met its estimate with each unit's 16-bit distance subtraction built for
+area, ending at about 964 ps of its estimate, and each 22-bit sum of 18
+terms built for area, ending at about 993 ps; in the layout those became
 ripple chains of 16 ``FAx1`` cells, about 560 ps of the path.
 
 Synthesis trials (lane)
@@ -77,9 +77,10 @@ D     LVT and SLVT            90%           16,124  4,095.4    1,444      +112 p
 
 At 100% of the period synthesis builds for the period alone, and A and B
 keep most of the ripple chains, with 2 to 3 ps of estimate to spare. At an
-aim of 90% (1,000 ps) it builds each unit's distance operator for speed (a
-34-bit operator shared under a select, ending at 646 ps against 964 ps) and
-each 22-bit sum of 18 rows for speed (ending at 820 ps against 993 ps);
+aim of 90% (1,000 ps) it builds each unit's distance subtraction with a
+parallel carry, shared between the two operands' orders (ending at 646 ps of
+its estimate against 964 ps), and each 22-bit sum of 18 terms for delay
+(ending at 820 ps against 993 ps);
 ``FAx1`` cells fall from 1,807 to 1,531, and carry cells (``MAJ``) rise from
 22 to 97. With both flavours (D) the late cones are built in SLVT (9.0% of
 the cells) and the netlist is smaller than with LVT alone (C). D was taken:
