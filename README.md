@@ -129,7 +129,7 @@ grade section with what each budget leaves at 1,111 ps and the plan by path
 class (implementation plan, *900 MHz grade*); the grade as a variant of the
 flow (`make GRADE=900`, `make signoff-900`, settings in `grade/900/`, build
 in `build/900`); the lane's distance adders closed in synthesis (-58.6 ps in
-release 1.2's layout at 1,111 ps, +54.8 ps in the grade's flow timing and
+release 1.2's layout at 1,111 ps, +36.8 ps in the grade's flow timing and
 +43.8 ps at sign-off with release 1.2's pins) by an aim of 90% of the
 period with both flavours; every pin of the grade's lane, top and revised
 top equal to release 1.2's; the grade's base with the request port buffers
