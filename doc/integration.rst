@@ -2,7 +2,7 @@ Rockrose-WFE tile: integration notes
 ====================================
 
 The tile (``wfe_top``) is delivered as one hard macro in ASAP7 for 800 MHz,
-and is being built as a 900 MHz grade too (section *900 MHz grade*).
+and as a 900 MHz grade too (section *900 MHz grade*).
 It contains its four walk lanes (``wfe_lane``, instances ``u_lane0`` to
 ``u_lane3``) and its five cache SRAMs, so the chip places and routes only
 the top's outline. The ports and registers are specified in *Rockrose-WFE
@@ -364,8 +364,8 @@ chip integration the grade differs from the release in timing alone:
   draws 27.28 mW at the workload and the tile 159.9 mW, against 24.22 and
   142.1 mW at 800 MHz (the sign-off's power, an estimate).
 
-The grade is not signed off, so its views are not for integration yet. In
-*make signoff of release 1.3 candidate 0df4599* its lane and lane revision
-gave SIGNOFF PASS, and its top and revised top failed one electrical item
-(a scan-enable slew), which commit c8cbe14 mends; the whole sign-off of the
-mended tops and the grade's clean run are still to run (*900 MHz grade*).
+The grade is signed off in release 1.3: in *make signoff of release 1.3 at
+commit 43bc853* its four configurations gave SIGNOFF PASS, its own checks
+passed, and both manifests read ``PASS tree: clean checkout of commit
+43bc853``. Its views are for integration as the release's are, with the
+differences above.

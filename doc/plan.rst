@@ -785,4 +785,6 @@ above, and layout settings arranged by stage:
 
 The results, class by class, are in *900 MHz grade*: the lane's distance
 adders go from -58.6 ps to +36.8 ps in the flow's timing and the lane to
-+43.8 ps at sign-off, and every top class keeps 100 ps or more.
++43.8 ps at sign-off, and every top class keeps 100 ps or more. The grade
+was signed off at all four configurations in *make signoff of release 1.3 at
+commit 43bc853*.

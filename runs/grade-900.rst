@@ -5,8 +5,10 @@ The 900 MHz grade of the tile: the same RTL (frozen at e590d63), outlines,
 macro places and pins in both revisions, closed at 1,111 ps at SS, 0.63 V,
 100 C, with hold met at FF. This record holds the readings that set the
 plan, the trials that decided the settings and the first whole pass of the
-grade. The grade's clean run, and release 1.2's beside it, are in *make
-signoff of release 1.3*.
+grade. The grade's clean runs, and release 1.2's with them, are in *make
+signoff of release 1.3 candidate 0df4599* (the tops failed one slew item)
+and *make signoff of release 1.3 at commit 43bc853* (all four
+configurations at SIGNOFF PASS).
 
 What was run
 ------------
@@ -140,8 +142,8 @@ hold to 15 ps (1,131 hold buffers, 62.1% final utilization).
 The scan-enable tree of the top
 -------------------------------
 
-The first clean run of the grade (*make signoff of release 1.3*, at commit
-0df4599) failed the top and the revised top on one electrical item: the
+The first clean run of the grade (*make signoff of release 1.3 candidate
+0df4599*) failed the top and the revised top on one electrical item: the
 scan enable of ``u_req.req_data[48]`` slewed 354.7 ps at SS against the
 320 ps limit, in both modes. Its leaf buffer ``scan_en_tree_0_113``, at
 x 54.6 um, y 262.2 um, drove 24 flops from y 24.3 to 308.1 um over 360 um
@@ -153,8 +155,10 @@ lane, which passed, is unchanged byte for byte). The top's tree then has
 166 leaf buffers against 163, and the rebuilt top and revised top pass the
 sign-off's electrical, slack, routing, placement, size, parasitics,
 exceptions, constrained and power checks (``--only`` runs, which wrote the
-tops' rows of ``runs/signoff.csv``): setup +150.8 ps (revised top +142.4 ps), hold +6.9 ps at FF, power 159.9 mW with the lanes. Their whole sign-off
-and a clean run of the grade are still to run.
+tops' rows of ``runs/signoff.csv``): setup +150.8 ps (revised top +142.4 ps), hold +6.9 ps at FF, power 159.9 mW with the lanes. The clean run of the grade on commit 43bc853
+(*make signoff of release 1.3 at commit 43bc853*) then gave SIGNOFF PASS at
+both tops with the same figures; the top's worst scan-enable slew is
+169.1 ps.
 
 Port buffers beside their pins
 ------------------------------
@@ -179,9 +183,10 @@ Before and after at 1,111 ps
 
 The same readings on the grade's final databases (release 1.2's pins, the
 lane's hold repaired to 15 ps, the top's scan-enable leaves bounded), with
-the sign-off's timing of those layouts: the lane's from the clean run of
-the grade (*make signoff of release 1.3 candidate 0df4599*), the tops' from
-the sign-off's ``--only`` runs on the rebuilt tops of commit c8cbe14.
+the sign-off's timing of those layouts from the grade's clean run (*make
+signoff of release 1.3 at commit 43bc853*), which repeated the lane's
+figures of the candidate run and the tops' of the ``--only`` runs on the
+rebuilt tops of commit c8cbe14.
 
 ====================== ====== ====================== ====================== ======================
 class                  level  release 1.2 at 1,111   grade (flow timing)    grade (sign-off)
@@ -252,14 +257,65 @@ Mutants
 -------
 
 The grade runs the same RTL and the same locked benches, with the core
-clock at 1.112 ns in the benches and ``pclk`` still at 10 ns. The lane
+clock at 1.111 ns in the benches and ``pclk`` still at 10 ns. The lane
 catches the same mutants as release 1.2 (28 of 30, 20 of 20). At the top,
 control mutant 106 (``rtl/top/top_cache.sv:264``: ``u_cache.free_valid``
-stuck at 0 as the condition of the held table's release) survives, where
-release 1.2 caught it by ``test=contention``: 29 of 30 and 19 of 20 caught,
-above the bars of 85% and 70%. The likely cause, by reasoning and not
-traced: the benches time APB accesses on the 10 ns ``pclk`` and the core's
-events on ``clk``, so the faster core clock shifts the contention test's
-interleaving away from a release of the held table. The locked bench is not
-changed, and no own bench for that case was written in this release: the
-survivor is listed as a miss.
+stuck at 0 as the condition of the release, in the logic of
+``u_cache.held_table``) survives, where release 1.2 catches it by
+``test=contention``: 29 of 30 and 19 of 20 caught, above the bars of 85% and
+70%. Both clean runs show it: the 800 MHz run's last run of that mutant is
+``test=contention``, which ends in "no progress for 5000 cycles"; the
+grade's is ``test=workload``, which passes.
+
+The project's probe (``make -f runs/grade/grade.mk PROBE_OUT=<folder>
+grade-mutant-probe``, ``runs/grade/mutant_probe.py``) writes its own edits
+of that statement and runs the locked bench's contention test on each, at
+1.111 ns and at 1.25 ns. An edit of the whole statement, or of the whole
+held table, is caught at both clocks, so the bench reaches the release at
+1.111 ns too. Edits of one slot's bit, as the sign-off's one-bit mutants
+are, show the cause: with seed 1, the contention run holds and releases
+slots 1 to 4 and 6 at 1.25 ns but only slots 5 and 7 at 1.111 ns. By
+reasoning, not traced, the faster core clock against the fixed ``pclk``
+moves which slots find the table full. Seeds 2, 4 and 5 with seed 1 catch
+every one-slot edit at both clocks:
+
+========= ================================ ================================
+slot      caught at 1.111 ns by seeds      caught at 1.25 ns by seeds
+========= ================================ ================================
+0         5                                2, 4
+1         4                                1, 4
+2         2, 5                             1, 2, 5
+3         2, 4, 5                          1, 2, 4
+4         2, 4                             1
+5         1, 2, 4                          5
+6         2, 5                             1, 2, 4, 5
+7         1                                4, 5
+========= ================================ ================================
+
+The probe fails with seed 1 alone (six slots uncaught at 1.111 ns) and on
+an edit of a comment (``grade-mutant-probe-bad``), and passes with no edit.
+Repeating the sign-off's own run of mutant 106 (the ``.cmd`` beside its
+log, with the test and seed changed) gives the same: seed 1 passes, seeds
+2, 4 and 5 fail.
+
+The design's own bench holds the twelve runs that the sign-off allows (the
+design check fails at fifteen), so commit 6ae0df5 adds the three seeds as a
+second bench of the same top in the top's sign-off configuration
+(``[[extra_bench]]``, the locked bench's sources). The sign-off counts it
+for coverage and mutants, but not at a release, where the design's own
+bench alone binds; there the mutant still survives in the grade, and it is
+listed.
+
+The sign-off's function checks (``--only lock,design,bench,gatesim,coverage,mutants``,
+``-j 6``) ran on commit 6ae0df5 with the grade's build of the release run
+(*make signoff of release 1.3 at commit 43bc853*). At the grade's top and
+revised top every one passed, and mutant 106 was caught, by
+``wfe_top_tb.test=contention,seed=5`` at the top and ``seed=4`` at the
+revised top: 29 of 30 of all mutants and 20 of 20 in control logic (the
+sign-off's notes: 96.7% and 95.0% by the design's own bench alone). Coverage
+is unchanged (99.7% of lines, 99.5% of branches), and the gate-level runs
+pass on the synthesized and final netlists. The same checks
+at ``-j 2`` on release 1.2's top and revised top (the 800 MHz build of that
+release run) passed as well, unchanged: 29 of 30 and 20 of 20, mutant 106
+caught by ``test=contention`` of the design's own bench. The whole sign-off
+was not run again on that commit.

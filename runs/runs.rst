@@ -74,4 +74,10 @@ make signoff 1.2, rev.    top   sign-off      +194.7   0        +9.2      --    
 800 clean run 0df4599     lane  sign-off      +89.7    0        +5.8      --                0   3,069      *make signoff of release 1.3 candidate 0df4599*
 800 clean run 0df4599     top   sign-off      +194.7   0        +9.2      --                0   2,809      *make signoff of release 1.3 candidate 0df4599*
 800 clean run 0df4599     rev.  sign-off      +194.7   0        +9.2      --                0   2,809      *make signoff of release 1.3 candidate 0df4599*
+1.3 run, 900 MHz          lane  sign-off      +43.8    0        +7.2      --                0   3,186      *make signoff of release 1.3 at commit 43bc853*
+1.3 run, 900 MHz          top   sign-off      +150.8   0        +6.9      --                0   2,770      *make signoff of release 1.3 at commit 43bc853*
+1.3 run, 900 MHz          rev.  sign-off      +142.4   0        +6.9      --                0   2,770      *make signoff of release 1.3 at commit 43bc853*
+1.3 run, 800 MHz          lane  sign-off      +89.7    0        +5.8      --                0   3,069      *make signoff of release 1.3 at commit 43bc853*
+1.3 run, 800 MHz          top   sign-off      +194.7   0        +9.2      --                0   2,809      *make signoff of release 1.3 at commit 43bc853*
+1.3 run, 800 MHz          rev.  sign-off      +194.7   0        +9.2      --                0   2,809      *make signoff of release 1.3 at commit 43bc853*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================

@@ -86,7 +86,7 @@ wfe_top_900,exceptions,9
 wfe_top_900,hold_slack_ns,0.006905
 wfe_top_900,max_delays_ns,1.111
 wfe_top_900,period_ns,1.111
-wfe_top_900,power_mw,159.893
+wfe_top_900,power_mw,159.892
 wfe_top_900,setup_slack_ns,0.150778
 wfe_top_900,synth_cells,12523
 wfe_top_900,timed_endpoints,19068

@@ -13,30 +13,34 @@ grade of the same design.
 <img src="runs/wfe_top_layout.png" alt="wfe_top routed, the four lanes on the east side" width="200">
 <img src="runs/wfe_lane_layout.png" alt="wfe_lane routed, the two node buffer banks at the west edge" width="360">
 
-The 900 MHz grade, not yet signed off (the lane of the clean run on commit 0df4599, the top rebuilt at commit c8cbe14):
+The 900 MHz grade (the clean run of release 1.3 on commit 43bc853):
 
 <img src="runs/wfe_top_900_layout.png" alt="wfe_top of the 900 MHz grade, routed" width="200">
 <img src="runs/wfe_lane_900_layout.png" alt="wfe_lane of the 900 MHz grade, routed" width="360">
 
-**Status.** Release 1.2 (commit acdb07c) is the signed-off release.
-Release 1.3, release 1.2's design plus a 900 MHz grade of the same tile
-(1,111 ps at SS, 0.63 V, 100 C, hold at FF) from the same RTL, outlines,
-macro places and pins in both revisions, is **not yet declared**: its grade
-is not signed off. On the candidate commit 0df4599, one clean `make
-signoff` (800 MHz) and one clean `make signoff-900` ran side by side (*make
-signoff of release 1.3 candidate 0df4599*). The 800 MHz run gave SIGNOFF PASS at all four of release 1.2's
-configurations, passed every own check, and wrote release 1.2's figures and
-pictures again exactly (158.2 minutes). The grade gave SIGNOFF
-PASS at its lane and lane revision, and SIGNOFF FAIL at its top and revised
-top on one electrical item: the scan enable of `u_req.req_data[48]` slewed
-354.7 ps against the 320 ps limit, behind a scan-enable leaf buffer that
-drove 24 flops over 284 um. Commit c8cbe14 ends each leaf group of the top's
-scan-enable tree at 60 um as well; the rebuilt top and revised top pass the
-sign-off's electrical, timing, power, routing and placement checks run
-alone (setup +150.8 and +142.4 ps, hold +6.9 ps), and the lane and release
-1.2's layouts come out byte for byte as before. Their whole sign-off, and
-one clean `make signoff-900` on the commit that declares release 1.3, are
-still to run (*900 MHz grade*, The scan-enable tree of the top).
+**Status.** Release 1.3 (commit 43bc853) is the signed-off release: release
+1.2's design plus a 900 MHz grade of the same tile (1,111 ps at SS, 0.63 V,
+100 C, hold at FF) from the same RTL, outlines, macro places and pins in
+both revisions. On a clean checkout of commit 43bc853, each with an empty
+build folder, one `make signoff-900` and then one `make signoff` ran, one
+whole sign-off at a time (*make signoff of release 1.3 at commit 43bc853*):
+
+* the grade gave SIGNOFF PASS at all four of its configurations
+  (`wfe_lane_900`, `wfe_top_900`, `wfe_lane_900_eco`, `wfe_top_900_eco`),
+  and every own check of both revisions passed (78.9 minutes);
+* release 1.2's design at 800 MHz gave SIGNOFF PASS at all four of its
+  configurations, passed every own check, and wrote its figures and
+  pictures again exactly (81.2 minutes).
+
+The grade is signed off because all four of its configurations gave
+SIGNOFF PASS and its own checks passed. The pending list is empty.
+
+After the release commit, commit 6ae0df5 adds a second bench of the top
+(the locked bench's sources with three more seeds of its contention run),
+since the grade's control mutant 106 survived the design's own bench
+(see the weaknesses below). The sign-off's function checks alone ran on it with
+the release run's builds; the whole sign-off was not run again
+(*900 MHz grade*, Mutants).
 
 Release 1.3 changes only how the flow is set up: the constraints take the
 core period from the file that sources them, a grade adds a layer of
@@ -73,14 +77,12 @@ The tools and the steps that each runs are in `tools/README.rst`.
 
 ## Targets and results
 
-The release's figures come from *make signoff of release 1.2 at commit
-acdb07c*, which the 800 MHz run on commit 0df4599 reproduced (*make signoff
-of release 1.3 candidate 0df4599*), unless the row says otherwise. The last
+The 800 MHz figures come from *make signoff of release 1.2 at commit
+acdb07c*, which the 800 MHz run of release 1.3 reproduced (*make signoff
+of release 1.3 at commit 43bc853*), unless the row says otherwise. The last
 column before the runs gives the 900 MHz grade's figures at 1,111 ps, as
-lane / top / revised top / tile: the lane's from the clean run of the grade
-on commit 0df4599 (same record), the tops' from the sign-off's checks run
-alone on the rebuilt tops of commit c8cbe14, and flow timing from *900 MHz
-grade*. The grade is not signed off. *Sign-off* is the whole `signoff run` of that level,
+lane / top / revised top / tile, from the grade's clean run in the same
+record, unless the row names flow timing (*900 MHz grade*). *Sign-off* is the whole `signoff run` of that level,
 and its figures are in `runs/signoff.csv`. *Checks* are the project's own
 (`checks/`), on the placed databases unless the row says otherwise. SRAM
 paths rest on the kit's typical-only SRAM views, and power and IR drop on
@@ -91,15 +93,15 @@ the specification's macro powers, so those figures are estimates.
 | core clock at SS, 0.63 V, 100 C | 1,250 ps, setup slack >= 0 | +89.7 ps | +194.7 ps | +194.7 ps | +80.4 / +80.4 ps flat | 1,111 ps: +43.8 / +150.8 / +142.4 ps; +36.7 ps flat | sign-off; flat timing |
 | hold at FF (and SS, TT) | slack >= 0 | +5.8 ps | +9.2 ps | +9.2 ps | +8.6 / +8.6 ps flat | +7.2 / +6.9 / +6.9 ps; +9.0 ps flat | sign-off; flat timing |
 | scan shift mode at 100 MHz, setup | slack >= 0 | +5,425 ps | +447.3 ps | +447.3 ps | +438.8 / +438.8 ps flat | +5,425 / +321.9 / +321.9 ps; +317.3 ps flat | sign-off; flat timing |
-| response in (revision 680 ps) | slack >= 0 |  | +460.5 ps at 500 ps | +280.5 ps at 680 ps |  | +323.9 ps at 500 ps, +143.7 ps at 680 ps (flow timing) | flow timing of release 1.1 (*Revision on release 1.1's base*); sign-off slack in 1.2 |
+| response in (revision 680 ps) | slack >= 0 |  | +460.5 ps at 500 ps | +280.5 ps at 680 ps |  | revision +142.4 ps at 680 ps (sign-off, its worst path); +323.9 ps at 500 ps, +143.7 ps at 680 ps (flow timing) | flow timing of release 1.1 (*Revision on release 1.1's base*); sign-off slack in 1.2 |
 | interaction lists out (revision 625 ps) | slack >= 0 | 685 ps budget from the start | +485.8 ps at 500 ps | +360.8 ps at 625 ps |  | +348.8 ps at 500 ps, +223.7 ps at 625 ps (flow timing) | flow timing of release 1.1; sign-off slack in 1.2 |
 | request pins | west third of the south edge (revision) |  | west edge, M4 | 66 on M5, x 8.1 to 33.0 um of 68.8 um; port buffers 1.3 to 1.5 um from their pins |  | x 8.1 to 33.0 um, as release 1.2; port buffers 1.3 to 1.5 um from their pins (base: 2.7 um mean, 6.0 um at most) | checks (revision pins); *Request port buffers beside their pins* |
 | clock arrivals of the revision | within 5 ps of the base | 0.00 ps |  | 0.27 ps (slow), 0.17 ps (fast) |  | 0.00 / 0.24 ps (slow), 0.16 ps (fast) | checks (revision clocks) |
 | instances changed by the revision | 3% of each level | 0 of 18,836 |  | 66 moved of 24,914 (0.26%), clock tree unchanged |  | 0 / 66 moved of 24,769 (0.27%), clock tree unchanged | checks (revision disturbance) |
 | uncertainty, port budgets, 5% derates | as locked | applied | applied | applied, revised budgets judged |  | applied, crossings bounded by 1,111 ps | sign-off sdc, constrained |
-| clock skew | 100 ps | 26.2 ps | 33.3 ps | 33.3 ps | 59.9 ps flat, both | 18.6 ps lane; 29.1 ps flat | sign-off; flat timing |
-| clock insertion delay | 595 ps | 173 ps | 318 ps | 318 ps | 358 ps flat (late), both | 176 ps lane; 333 ps flat | sign-off; flat timing |
-| static IR drop per rail | 3% (1.5% a level) | 0.49% (VDD), 0.45% (VSS) | 0.77% (VDD), 0.48% (VSS) | same | lane and top add to 1.26% | 0.47%, 0.59% lane; tops not run since the fix (0.87%, 0.59% before it) | sign-off ir |
+| clock skew | 100 ps | 26.2 ps | 33.3 ps | 33.3 ps | 59.9 ps flat, both | 18.6 / 27.3 / 27.3 ps; 29.1 ps flat | sign-off; flat timing |
+| clock insertion delay | 595 ps | 173 ps | 318 ps | 318 ps | 358 ps flat (late), both | 176 / 293 / 293 ps; 333 ps flat | sign-off; flat timing |
+| static IR drop per rail | 3% (1.5% a level) | 0.49% (VDD), 0.45% (VSS) | 0.77% (VDD), 0.48% (VSS) | same | lane and top add to 1.26% | 0.47%, 0.59% lane; 0.87%, 0.54% top and revised top | sign-off ir |
 | power (workload, TT) |  | 24.22 mW | 142.1 mW (lanes at their own 24.22 mW) | same |  | 27.28 / 159.9 mW (macros at 9/8 of their 800 MHz powers) | sign-off power |
 | SLVT share of cells | 35% | 2.9% | 0.1% |  | 2.3% | 5.0% / 4.9% / - / 5.0% | checks (placed) |
 | lane visit loop (8 units) | 7 cycles | 7 |  |  |  | 7 | testbench workload |
@@ -109,12 +111,12 @@ the specification's macro powers, so those figures are estimates.
 | lane outline | 2:1, wider E-W | 1.995:1 (127.12 x 63.72 um) |  |  |  | 127.12 x 63.72 um, pins as release 1.2 | checks |
 | lane starting utilization | 53% | 53.0% |  |  |  | 53.8% | checks |
 | lane die area (goal at RTL freeze) | at most 8,300 um2 | 8,099.8 um2 |  |  |  | 8,100.1 um2 | sign-off goals |
-| cells (estimate) | lane 26,000, top 15,000, tile 119,000 | 15,340 | 12,476 | 12,476 | 73,836 synthesized | 16,111 / 12,518 / 12,518; 76,962 synthesized (before the fix) | sign-off size, levels |
+| cells (estimate) | lane 26,000, top 15,000, tile 119,000 | 15,340 | 12,476 | 12,476 | 73,836 synthesized | 16,111 / 12,518 / 12,518; 76,962 synthesized | sign-off size, levels |
 | SRAM macros | 17 | 4 | 5 | 5 | 21 (node buffer in two banks) | 4 / 5 / 5; 21 | sign-off macros |
 | routing layers | lane M1-M6, top M1-M7 | M6 | M7 | M7 |  | M6 / M7 / M7 | sign-off routing; checks |
-| DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |  | lane 0, pass, 0; tops: router 0, DRC and LVS not run since the fix | sign-off drc, lvs, routing |
+| DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |  | 0, pass, 0 at all three | sign-off drc, lvs, routing |
 | coverage (lines, branches) | 90% | 99.4%, 98.9% | 99.7%, 99.5% | 99.7%, 99.5% |  | 99.4%, 98.9% / 99.7%, 99.5% / same | sign-off coverage |
-| mutants (all, control) | 26 of 30, 14 of 20 | 28, 20 | 29, 20 | 29, 20 |  | 28, 20 / 29, 19 / 29, 19 (control mutant 106 survives at 1.112 ns) | sign-off mutants |
+| mutants (all, control) | 26 of 30, 14 of 20 | 28, 20 | 29, 20 | 29, 20 |  | 28, 20 / 29, 19 / 29, 19 by the design's own bench (control mutant 106 survives); 29, 20 at both tops with the second bench of commit 6ae0df5 | sign-off mutants |
 
 The tile has 21 macros against the specification's estimate of 17, because
 each lane holds its node buffer in two `fakeram_256x64` banks: one 84 um
@@ -124,7 +126,7 @@ two banks*).
 
 ## Closed and open
 
-Done for release 1.3, which is not yet declared: the grade's limits copied from the lock; the plan's
+Closed in release 1.3: the grade's limits copied from the lock; the plan's
 grade section with what each budget leaves at 1,111 ps and the plan by path
 class (implementation plan, *900 MHz grade*); the grade as a variant of the
 flow (`make GRADE=900`, `make signoff-900`, settings in `grade/900/`, build
@@ -134,13 +136,16 @@ release 1.2's layout at 1,111 ps, +36.8 ps in the grade's flow timing and
 period with both flavours; every pin of the grade's lane, top and revised
 top equal to release 1.2's; the grade's base with the request port buffers
 beside their west-edge pins (2.7 um on the mean, against 29.7 um in release
-1.2); the grade's revision by the same `eco/` script; the grade's own
-checks of both revisions; the grade's records (*900 MHz grade*).
+1.2); the top's scan-enable leaves bounded at 60 um, which cleared the one
+slew miss of the candidate run; the grade's revision by the same `eco/`
+script; the grade's own checks and hand-off views of both revisions; one
+clean `make signoff-900` with all four configurations at SIGNOFF PASS, and
+release 1.2's `make signoff` at SIGNOFF PASS at all four of its own on the
+same commit (*make signoff of release 1.3 at commit 43bc853*, *900 MHz
+grade*).
 
-Open: the grade's top and revised top, whose whole sign-off failed on one
-slew item in the clean run and whose fix has passed the sign-off's checks
-run alone but not a whole run; one clean `make signoff-900` and the
-declaration of release 1.3. Release 1.2's pending list stays empty.
+Open after release 1.3: nothing on the pending list. CI checks the release
+at 800 MHz alone; the grade is checked by its own `make signoff-900`.
 
 Closed in release 1.2: the lane's power and static drop judged by the
 sign-off (24.22 mW; 0.49% and 0.45% of 1.5%), with the own stand-in drop
@@ -177,10 +182,18 @@ Weaknesses that stand, with their reasons in the records:
   to 15 ps, at the cost of 1,131 hold buffers, and the grade's top +6.9 ps
   after a repair to 10 ps. The causes of the loss are the release's
   (*900 MHz grade*, Hold margin).
-* In the grade, control mutant 106 (the held table's release in
-  `top_cache.sv`) survives the locked top bench, which caught it at
-  1.25 ns; the likely cause is the fixed 10 ns APB clock against the faster
-  core clock. No own bench for it was written (*900 MHz grade*, Mutants).
+* In the grade's release run, control mutant 106 (one bit of the held
+  table's release in `top_cache.sv`) survived the design's own bench, which
+  caught it at 1.25 ns: at 1.111 ns its one contention run (seed 1) holds
+  and releases only slots 5 and 7 of the held table. The bench is locked and
+  holds the twelve runs that the sign-off allows, so commit 6ae0df5 adds a
+  second bench of the same sources with seeds 2, 4 and 5 of that run, which
+  together catch the project's own edit of each slot at both clocks
+  (testbench notes, *Mutants that survive*). The sign-off counts an extra
+  bench for its coverage and mutant checks, but not at a release, where the
+  design's own bench alone binds and the mutant still survives. With the
+  second bench the sign-off's mutant check catches it at the grade's top
+  and revised top (20 of 20 control mutants).
 * The top's request registers' region overlaps lane 3's register region at
   x 57.1 to 69.1 um, y 18.8 to 25.1 um. A cell of either group left there
   fails the sign-off's placement check, as one did on a trial top of the
