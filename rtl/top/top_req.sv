@@ -66,27 +66,64 @@ module top_req (
     end
   end
 
-  // output register
+  // output register and skid register
+  // A beat is formed only while the skid register is empty, so req_ready stays out of formation, the group
+  // choice, the marker and the slot states. The skid register fills only behind a full output register, so
+  // the AND with req_valid changes nothing that can occur.
+  reg        skid_valid;
+  reg [31:0] skid_data;
+
   wire load = !req_valid | req_ready;
-  wire send_marker = load & marker_pending;
-  wire send_fetch = load & !marker_pending & fetch_valid;
-  wire send_group = load & !marker_pending & !fetch_valid & groups_open & found;
+  wire form = !(req_valid & skid_valid);
+  wire send_marker = form & marker_pending;
+  wire send_fetch = form & !marker_pending & fetch_valid;
+  wire send_group = form & !marker_pending & !fetch_valid & groups_open & found;
+  wire formed_valid = send_marker | send_fetch | send_group;
+
+  reg [31:0] formed_data;
+  always @(*) begin
+    if (send_marker)
+      formed_data = {KIND_MARKER, 30'd0};
+    else if (send_fetch)
+      formed_data = {KIND_FETCH, fetch_entry, fetch_node, fetch_count};
+    else
+      formed_data = {KIND_GROUP, chosen, 27'd0};
+  end
 
   assign fetch_taken = send_fetch;
 
+  // the skid register's beat goes first
   always @(posedge clk) begin
     if (!reset_n) begin
       req_valid <= 1'b0;
-      req_data <= 64'd0;
+      req_data[63:32] <= 32'd0;
     end else if (load) begin
-      req_valid <= send_marker | send_fetch | send_group;
-      if (send_marker)
-        req_data <= {KIND_MARKER, 62'd0};
-      else if (send_fetch)
-        req_data <= {KIND_FETCH, fetch_entry, fetch_node, fetch_count, 32'd0};
-      else
-        req_data <= {KIND_GROUP, chosen, 59'd0};
+      if (skid_valid) begin
+        req_valid <= 1'b1;
+        req_data[63:32] <= skid_data;
+      end else begin
+        req_valid <= formed_valid;
+        req_data[63:32] <= formed_data;
+      end
     end
+  end
+
+  // the low word is always zero
+  always @(posedge clk) begin
+    if (!reset_n || load)
+      req_data[31:0] <= 32'd0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      skid_valid <= 1'b0;
+    else
+      skid_valid <= !load & (skid_valid | formed_valid);
+  end
+
+  always @(posedge clk) begin
+    if (!skid_valid)
+      skid_data <= reset_n ? formed_data : 32'd0;
   end
 
   // transfers counted a cycle later, so that req_ready's budget ends at this register
