@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/protocol/model.mk
 include checks/checks.mk
+include eco/skid/skid.mk
 include eco/eco.mk
 include checks/revision.mk
 include handoff/handoff.mk
@@ -57,7 +58,7 @@ signoff:
 	$(MAKE) signoff-revision || touch $(SIGNOFF_OUT)/signoff.failed
 	$(MAKE) records || touch $(SIGNOFF_OUT)/signoff.failed
 	test ! -e $(SIGNOFF_OUT)/signoff.failed
-signoff-base: lane-gds lane-views top-gds run-pictures $(GRADE_DESIGNS)
+signoff-base: lane-gds lane-views skid-top run-pictures $(GRADE_DESIGNS)
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/base.failed
 	$(SIGNOFF) run signoff/$(CONFIG_LANE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(CONFIG_LANE) || touch $(SIGNOFF_OUT)/base.failed
 	$(SIGNOFF) run signoff/$(CONFIG_TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(CONFIG_TOP) || touch $(SIGNOFF_OUT)/base.failed
