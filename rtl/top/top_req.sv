@@ -110,7 +110,7 @@ module top_req (
 
   // the low word is always zero
   always @(posedge clk) begin
-    if (!reset_n || load)
+    if (!reset_n || form)
       req_data[31:0] <= 32'd0;
   end
 
