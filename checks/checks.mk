@@ -160,8 +160,8 @@ bad-vt-lane:
 # flat timing of the tile from both levels' final netlists and parasitics, one session a mode and corner, side by side;
 # it reads the final build, so it stays out of the placed-database aggregates that CI runs
 FLAT_BUILD = $(CHECK_BUILD)/flat
-FLAT_TOP_NETLIST ?= $(BUILD)/$(TOP)/6_final.v
-FLAT_TOP_SPEF ?= $(BUILD)/$(TOP)/6_final.spef
+FLAT_TOP_NETLIST ?= $(BUILD)/skid/$(TOP)/6_final.v
+FLAT_TOP_SPEF ?= $(BUILD)/skid/$(TOP)/6_final.spef
 FLAT_LANE_NETLIST ?= $(BUILD)/$(LANE)/6_final.v
 FLAT_LANE_SPEF ?= $(BUILD)/$(LANE)/6_final.spef
 FLAT_SDC_func ?= $(SDC_$(TOP))
@@ -198,8 +198,8 @@ flat_timing_check = mkdir -p $(1) && rm -f $(1)/*.log $(1)/*.rpt && pids=""; \
 	test $$status -eq 0
 
 .PHONY: checks-final check-flat-timing check-scan-shift-final bad-inputs-final bad-flat-timing-spef bad-flat-timing-latency
-checks-final: check-flat-timing check-scan-shift-final
-bad-inputs-final: bad-flat-timing-spef bad-flat-timing-latency
+checks-final: check-flat-timing check-scan-shift-final check-request-cone
+bad-inputs-final: bad-flat-timing-spef bad-flat-timing-latency bad-request-cone
 check-flat-timing bad-flat-timing-spef bad-flat-timing-latency: private THREADS = $(FLAT_THREADS)
 check-flat-timing bad-flat-timing-spef bad-flat-timing-latency: private PNR := timeout --verbose -k 30 $(FLAT_TIMEOUT_S) $(PNR)
 
@@ -209,7 +209,7 @@ check-flat-timing:
 # the clock tree stage orders the chains anew, so they are shifted again through the final netlists
 check-scan-shift-final:
 	@$(MAKE) --no-print-directory check-scan-shift-lane check-scan-shift-top \
-	    SCAN_LANE_NETLIST=$(BUILD)/$(LANE)/6_final.v SCAN_TOP_NETLIST=$(BUILD)/$(TOP)/6_final.v
+	    SCAN_LANE_NETLIST=$(BUILD)/$(LANE)/6_final.v SCAN_TOP_NETLIST=$(BUILD)/skid/$(TOP)/6_final.v
 
 bad-flat-timing-spef:
 	@mkdir -p $(BAD)/flat
@@ -224,3 +224,84 @@ bad-flat-timing-latency:
 	sed -f $(BAD_CASES)/flat_timing_lane_latency.sed $(FLAT_SDC_func) > $(BAD)/flat/$(notdir $(FLAT_SDC_func))
 	@$(call changed,$(FLAT_SDC_func),$(BAD)/flat/$(notdir $(FLAT_SDC_func)))
 	@$(call flat_timing_check,$(BAD)/flat/latency,$(FLAT_LANE_SPEF),$(BAD)/flat/$(notdir $(FLAT_SDC_func)),func:slow); $(expect_failure)
+
+# The fan-out cone of req_ready in the skid ECO's top must end at the output, skid and pulse registers of the request
+# port. The synthesized netlist is always read; the placed database (as a DEF and netlist written from it) and the
+# final netlist with its DEF give each endpoint's distance from the pin, and are read where present, or wherever
+# REQUEST_CONE_REQUIRED names them.
+REQUEST_CONE_BUILD = $(CHECK_BUILD)/request_cone
+REQUEST_CONE_NETLIST ?= $(BUILD)/skid/$(TOP)/1_synth.v
+REQUEST_CONE_PLACED_DB ?= $(BUILD)/skid/$(TOP)/8_2_place.odb
+REQUEST_CONE_FINAL ?= $(BUILD)/skid/$(TOP)/6_final.v
+REQUEST_CONE_REVISION ?= $(BUILD)/eco/$(TOP)/6_final.v
+REQUEST_CONE_RELEASE ?= $(BUILD)/$(TOP)/1_synth.v
+REQUEST_CONE_RELEASE_FINAL ?= $(BUILD)/$(TOP)/6_final.v
+REQUEST_CONE_LIBS = $(PNR_LIBS_$(TOP))
+REQUEST_CONE_REQUIRED ?=
+
+# $(call request_cone,KEY,NETLIST,DEF,LOG): the shell's status is the check's
+request_cone = $(PYTHON) checks/request_cone.py $(2) --liberty $(REQUEST_CONE_LIBS) $(if $(strip $(3)),--def $(strip $(3))) \
+	--key $(1) > $(4) 2>&1; status=$$?; grep -E '^(PASS|OPEN|FAIL) |^ +[0-9]+  [^ ]+ \(' $(4) || tail -n 20 $(4); test $$status -eq 0
+
+# $(call request_cone_db,DATABASE,FOLDER): the database's netlist and DEF, as FOLDER/cone.v and FOLDER/cone.def
+request_cone_db = mkdir -p $(2) && rm -f $(2)/cone.v $(2)/cone.def && \
+	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $(1) $(2)/cone.def $(2)/cone.v > $(2)/write.tcl && \
+	$(call layout,$(2)/write.tcl,$(2)/write.log)
+
+# $(call request_cone_absent,KEY,PART,FILE): a part that is not there fails where it is required
+request_cone_absent = if [ -n "$(filter $(2),$(REQUEST_CONE_REQUIRED))" ]; then \
+	echo "FAIL $(1) cannot be judged: no $(3)"; status=1; else echo "not checked: no $(3)"; skipped="$$skipped $(2)"; fi
+
+.PHONY: check-request-cone check-request-cone-revision bad-request-cone
+check-request-cone bad-request-cone: private THREADS = $(CHECK_THREADS)
+
+# the final build is there when the final aggregate runs, so both layouts are required
+checks-final: REQUEST_CONE_REQUIRED = placed final
+
+check-request-cone:
+	@mkdir -p $(REQUEST_CONE_BUILD) && status=0 && skipped="" && \
+	echo "synthesized netlist:" && { ( $(call request_cone,top_request_cone_synthesized,$(REQUEST_CONE_NETLIST),, \
+	    $(REQUEST_CONE_BUILD)/synthesized.log) ) || status=1; } && \
+	echo "placed database:" && if [ -e $(REQUEST_CONE_PLACED_DB) ]; then \
+	    ( $(call request_cone_db,$(REQUEST_CONE_PLACED_DB),$(REQUEST_CONE_BUILD)/placed) && \
+	      $(call request_cone,top_request_cone_placed,$(REQUEST_CONE_BUILD)/placed/cone.v,$(REQUEST_CONE_BUILD)/placed/cone.def, \
+	          $(REQUEST_CONE_BUILD)/placed.log) ) || status=1; \
+	else $(call request_cone_absent,top_request_cone_placed,placed,$(REQUEST_CONE_PLACED_DB)); fi && \
+	echo "final netlist:" && if [ -e $(REQUEST_CONE_FINAL) ]; then \
+	    ( $(call request_cone,top_request_cone_final,$(REQUEST_CONE_FINAL),$(basename $(REQUEST_CONE_FINAL)).def, \
+	        $(REQUEST_CONE_BUILD)/final.log) ) || status=1; \
+	else $(call request_cone_absent,top_request_cone_final,final,$(REQUEST_CONE_FINAL)); fi; \
+	if [ $$status -ne 0 ]; then echo "request cone: FAIL"; \
+	elif [ -n "$$skipped" ]; then echo "request cone: PASS (not present, not checked:$$skipped)"; \
+	else echo "request cone: PASS"; fi; test $$status -eq 0
+
+# the revision moves req_ready's pin, so the distances are taken again on its final netlist
+checks-revision: check-request-cone-revision
+check-request-cone-revision:
+	@mkdir -p $(REQUEST_CONE_BUILD)
+	@$(call request_cone,top_request_cone_revision,$(REQUEST_CONE_REVISION),$(basename $(REQUEST_CONE_REVISION)).def, \
+	    $(REQUEST_CONE_BUILD)/revision.log)
+
+# The committed case passes as it stands. Release 1.3's netlists, the case with the slot state or the skid register's
+# clock gate fed from the output register's load, the case with a line that is no netlist statement, and the case
+# with a DEF that is not there must each fail.
+BAD_CONE = $(BAD)/request_cone
+bad-request-cone:
+	@mkdir -p $(BAD_CONE)
+	@echo "committed case:"; $(call request_cone,top_request_cone_case,$(BAD_CASES)/request_cone.v,$(BAD_CASES)/request_cone.def, \
+	    $(BAD_CONE)/case.log)
+	@echo "release 1.3, synthesized:"; $(call request_cone,top_request_cone_release,$(REQUEST_CONE_RELEASE),,$(BAD_CONE)/release.log); \
+	$(expect_failure)
+	@echo "release 1.3, final:"; if [ -e $(REQUEST_CONE_RELEASE_FINAL) ]; then \
+	    $(call request_cone,top_request_cone_release_final,$(REQUEST_CONE_RELEASE_FINAL),$(basename $(REQUEST_CONE_RELEASE_FINAL)).def, \
+	        $(BAD_CONE)/release_final.log); $(expect_failure); \
+	else echo "not checked: no $(REQUEST_CONE_RELEASE_FINAL)"; fi
+	@for edit in slot_state clock_gate unparsed; do \
+	    echo "case, $$edit:"; \
+	    sed -f $(BAD_CASES)/request_cone_$$edit.sed $(BAD_CASES)/request_cone.v > $(BAD_CONE)/$$edit.v || exit 1; \
+	    $(call changed,$(BAD_CASES)/request_cone.v,$(BAD_CONE)/$$edit.v) || exit 1; \
+	    $(call request_cone,top_request_cone_case,$(BAD_CONE)/$$edit.v,$(BAD_CASES)/request_cone.def,$(BAD_CONE)/$$edit.log); \
+	    $(expect_failure); \
+	done
+	@echo "case, no DEF:"; $(call request_cone,top_request_cone_case,$(BAD_CASES)/request_cone.v,$(BAD_CONE)/absent.def, \
+	    $(BAD_CONE)/absent.log); $(expect_failure)
