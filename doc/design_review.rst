@@ -10,7 +10,10 @@ figures) and the revision's pins and budgets against the specification. A
 fourth review read the node buffer in two banks, the lane at 53% and the
 top around the smaller lanes, first against the locked limits and then
 afresh from the specification and the changed plan alone, with the kit's
-macro views to check the numbers. Each finding below was
+macro views to check the numbers. A fifth review read the release 1.4
+change (the request port's skid slice as an ECO) with the request port and
+miss table RTL, the revision script, the scan and clock stages and the
+grade's routed base top. Each finding below was
 shown with a concrete failing case. A row is closed only when the test or
 run that covers it has passed, and the state names that run.
 
@@ -116,6 +119,32 @@ R4-10   minor    "The spare height, 17.6 um" is the figure at each end. The
 R4-11   minor    The 8,300 um2 outline goal had no stated source.
 R4-12   minor    The lanes were said to lie against the top's east edge, but the
                  9 um east strip lies between them.
+R5-1    serious  Each new scan flop adds about 0.7 fF to its leaf. All 33 on one
+                 of the output register's four leaves move it by about 10.7 ps,
+                 and on two by 5.6 and 7.8 ps, over the 5 ps rule for existing
+                 arrivals.
+R5-2    serious  ``fetch_pulse`` and ``group_pulse`` take ``req_ready`` and
+                 stand 77 and 137 um north of the request region, so the worst
+                 ``req_ready`` path would end at ``group_pulse`` and the long
+                 route would stay.
+R5-3    serious  An ECO run on the base and another on the revision legalize
+                 and repair differently, so the revision would no longer differ
+                 from its base by the request pins and their buffers alone.
+R5-4    minor    The size left out the 33 hold multiplexers and the inverters
+                 that keep a flop's polarity, about 150 cells.
+R5-5    minor    The scan-enable leaves over the output register already drive
+                 24 sinks, the flow's limit.
+R5-6    minor    The request registers lie in two chains (41 and 24 flops), and
+                 33 more in one chain would make it the longest.
+R5-7    minor    The revision clocks check and the sign-off's frozen clock-tree
+                 comparison meet flops present in one database alone.
+R5-8    minor    A functional-mode equivalence proof does not see the
+                 restitched chains.
+R5-9    minor    The testbench never checks request order, so a skid that
+                 swapped two beats would pass.
+R5-10   minor    The interface document said that an entry waits from the
+                 transfer of its fetch, but the RTL marks it when the fetch
+                 enters the port, and the skid widens that gap by one beat.
 ======= ======== ===============================================================
 
 Fixes and coverage
@@ -127,7 +156,9 @@ Murphi models of *Protocol model results*. The rows R4-1 to R4-12 rest on
 the checks and sign-off runs of *make signoff of release 1.1 at commit
 cce7ac9*, except R4-2. That row rests on the sign-off's own power and drop
 of the same lane under the corrected lane limits (*Lane power and static
-drop from the sign-off*).
+drop from the sign-off*). The rows R5-1 to R5-10 rest on the checks and
+sign-off runs of *make signoff of release 1.4 at commit RELEASE14* at both
+grades, and on the bench runs of *Request port bench*.
 
 ======= ================================================================== ================================================ ==========
 id      fix                                                                covered by                                       state
@@ -199,4 +230,23 @@ R4-10   Text fixed: 35.2 um in all, 17.6 um at each end.                   top f
 R4-11   The plan cites the lane's sign-off limits for the goal.            lane sign-off goals                              closed
 R4-12   Text fixed: the lanes face the east edge across the 9 um strip.    top floorplan check (lane column 10.08 um from   closed
                                                                            the east edge)
+R5-1    No allotment over the four leaves kept every leaf 0.5 ps inside    ECO clock check on the placed database at SS and closed
+        5 ps, so the new flops take one new leaf buffer under the leaves'  FF (existing flops 2.52 / 2.67 ps at most, 800
+        parent, beside its sibling; the moved pulse registers take a leaf  MHz / grade); sign-off clocks
+        near their new place (plan, *Release 1.4 change*).
+R5-2    Both pulse registers move into the request region; ``req_ready``   request cone check (36 endpoints, farthest 37.1  closed
+        reaches 36 registers, all in the port.                             / 36.2 um); sign-off slack
+R5-3    The ECO runs on each grade's base alone; each revision is made     revision sign-off frozen and own disturbance      closed
+        from the new base by the unchanged revision script.                check at both grades
+R5-4    Plan corrected: the patch adds 173 cells.                          plan, *Release 1.4 change*                      closed
+R5-5    The new flops take two new scan-enable buffers.                    sign-off electrical                              closed
+R5-6    The new flops join the chains that hold the output register so    scan shift of the final netlists (chain lengths  closed
+        that those chains end within one flop of each other.               in the integration notes)
+R5-7    The revision clocks check names flops present in one database      revision clocks check and its one-sided case;    closed
+        alone; the ECO clock check declares the skid register's flops new  ECO clock check (33 new flops named); sign-off
+        and the pulse registers moved.                                     frozen (new flops listed)
+R5-8    The scan shift is simulated on the ECO's final netlists.           scan shift of the final netlists                 closed
+R5-9    A scoreboard of the requests in the order formed.                  bench; its deliberate swap fails                 closed
+R5-10   The interface document follows the RTL (*Response port*, *Request  interface                                        closed
+        port*).
 ======= ================================================================== ================================================ ==========

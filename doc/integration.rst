@@ -267,9 +267,9 @@ top's ports.
 chain        clock  flops   path
 ============ ====== ======= ====================================================
 0            pclk   63      top, ``scan_in[0]`` to ``scan_out[0]``
-1            clk    1,258   top
-2            clk    1,258   top
-3            clk    1,256   top
+1            clk    1,269   top
+2            clk    1,268   top
+3            clk    1,268   top
 4, 6, 8, 10  clk    2,245   lane n = 0 to 3, its chain 0
 5, 7, 9, 11  clk    2,244   lane n = 0 to 3, its chain 1
 ============ ====== ======= ====================================================
@@ -278,8 +278,12 @@ Chain 4+2n+k enters at top ``scan_in[4+2n+k]``, runs through lane n's
 ``scan_in[k]`` and ``scan_out[k]``, and leaves at top
 ``scan_out[4+2n+k]``.
 
-The top holds 3,835 scan flops and each lane 4,489 (``SDFH`` cells in the
-final netlists), 21,791 in all, which agrees with the chain lengths.
+The top holds 3,868 scan flops and each lane 4,489 (``SDFH`` cells in the
+final netlists), 21,824 in all, which agrees with the chain lengths. From
+release 1.4 the skid register's 33 flops lie in the top chains 1 to 3,
+which release 1.3 had at 1,258, 1,258 and 1,256 flops. In the 900 MHz
+grade they lie in chains 1 and 2, which hold 1,275 and 1,274 flops (1,258
+each in release 1.3), and chain 3 keeps 1,256.
 ASAP7's scan flop has only an inverted output, so every chain inverts.
 Each chain stays in one clock domain.
 

@@ -59,8 +59,11 @@ resynchronization echo, which it also consumes. After the echo it
 expects a header. A header of kind 3, a node response whose entry is not
 waiting, and a descriptor for a slot that did not ask for one are dropped
 with their body flits (up to the next header) and set the matching
-``ERROR`` bit. An entry is waiting from the transfer of its fetch until
-its header arrives, so a second header for one entry is an error. A
+``ERROR`` bit. An entry is waiting from the cycle in which its fetch is
+formed at the request port until its header arrives, so a second header
+for one entry is an error. While ``req_ready`` is low, a formed fetch can
+wait behind at most one other request before it is presented (see
+*Request port*). A
 further echo, or a body flit where a header is expected, is dropped
 without an error bit.
 
@@ -68,7 +71,9 @@ Request port
 ~~~~~~~~~~~~
 
 ``req_valid`` is low while the core is in reset. A request, once valid,
-holds its data until ``req_ready``. The order of requests is:
+holds its data, bit for bit, until the cycle in which ``req_ready`` is
+high. Requests leave in the order in which they were formed, and none is
+lost or repeated. The order of forming is:
 
 1. after each core reset, one resynchronization marker, first;
 2. node fetches, in the order their entries were taken;
@@ -78,6 +83,29 @@ holds its data until ``req_ready``. The order of requests is:
 
 A slot that has been asked for is not asked for again until a descriptor
 has filled it and the group has ended.
+
+The port holds two requests: the one presented on ``req_valid`` and
+``req_data``, and one in a skid register behind it. A request is formed
+only in a cycle in which the skid register is empty, so ``req_ready``
+reaches no state outside the port in the cycle in which it is sampled.
+
+=============================== =============================================
+state at a rising edge          next state
+=============================== =============================================
+nothing presented               a newly formed request is presented
+presented, ``req_ready`` high   the skid request is presented, else a newly
+                                formed request, else nothing
+presented, ``req_ready`` low,   a newly formed request enters the skid
+skid register empty             register; the presented request stays
+presented, ``req_ready`` low,   no request is formed; both stay
+skid register full
+=============================== =============================================
+
+With ``req_ready`` held high the port presents one request a cycle, each
+in the cycle after it is formed. After ``req_ready`` falls, at most one
+more request is formed. Forming resumes in the cycle after the skid
+register empties, which is the first cycle after the presented request
+has been taken. A core reset empties both.
 
 Interaction-list ports
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -78,3 +78,17 @@ bad-skid-patch: $(BUILD)/$(TOP)/1_synth.v
 	@$(PYTHON) eco/skid/patch.py tests/cases/eco/skid_name_clash.eco $< --liberty $(SKID_LIBERTY) \
 	    --netlist-out $(BAD)/skid/name_clash.v > $(BAD)/skid/name_clash.log 2>&1; $(expect_failure)
 	@tail -n 1 $(BAD)/skid/name_clash.log
+
+# what CI can check of the ECO without a routed base: the patch, its proof, req_ready's cone in the patched
+# synthesized netlist (and release 1.3's failing it), and the patch refusing a bad input
+.PHONY: skid-ci
+skid-ci: skid-equivalence check-request-cone bad-request-cone bad-skid-patch
+
+# how the request ports time on release 1.3's top and on the ECO'd top, under the base's constraints, one corner
+# a session
+.PHONY: skid-request-report
+skid-request-report:
+	@$(MAKE) --no-print-directory eco-request-report REQUEST_REPORT_DB=$(BUILD)/$(TOP)/6_final.odb \
+	    REQUEST_REPORT_FOLDER=$(SKID_TOP)/reports/release-1.3 ECO_SDC=$(SDC_$(TOP))
+	@$(MAKE) --no-print-directory eco-request-report REQUEST_REPORT_DB=$(SKID_TOP)/6_final.odb \
+	    REQUEST_REPORT_FOLDER=$(SKID_TOP)/reports ECO_SDC=$(SDC_$(TOP))

@@ -106,10 +106,65 @@ proc eco_destroy {inst_name} {
 }
 set removed {}
 
+# clock arrivals at SS and FF, in ps
+set new_flops {}
+proc late_arrival {iterm scene} {
+    # the report runs at the global level, so the pin and its text are global
+    set ::arrival_pin [sta::db_to_sta_pin $iterm]
+    set ::arrival_scene $scene
+    if {[catch {with_output_to_variable ::arrival_text {report_arrival -scene $::arrival_scene -digits 3 $::arrival_pin}} message]} {
+        error "no arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $message"
+    }
+    set worst ""
+    foreach {- rise_early rise_late} [regexp -all -inline {r (\S+):(\S+)} $::arrival_text] {
+        if {[string is double -strict $rise_late]} {
+            set worst [expr {$worst eq "" ? $rise_late : max($worst, $rise_late)}]
+        }
+    }
+    if {$worst eq ""} {
+        error "no clock arrival at [[$iterm getInst] getName]"
+    }
+    return $worst
+}
+proc leaf_sinks {net} {
+    lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && $iterm ne "NULL" ? $iterm : [continue]}}
+}
+proc leaf_arrivals {net} {
+    set values {}
+    foreach iterm [leaf_sinks $net] {
+        if {[$iterm getInst] in $::new_flops} continue
+        foreach scene {slow fast} {
+            dict set values [list [$iterm getInst] $scene] [late_arrival $iterm $scene]
+        }
+    }
+    return $values
+}
+proc worst_change {before net} {
+    set after [leaf_arrivals $net]
+    set worst 0.0
+    dict for {inst value} $before {
+        set worst [expr {max($worst, abs([dict get $after $inst] - $value))}]
+    }
+    return $worst
+}
+
 remove_fillers
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 set_global_routing_layer_adjustment $bottom_layer-$top_layer $routing_adjustment
 global_route -start_incremental
+
+# the pulse registers' arrivals and those of their leaves, before anything changes
+estimate_parasitics -placement
+set pulse_base {}
+set pulse_leaf_base {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_req\.(fetch|group)_pulse} [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    foreach scene {slow fast} {
+        dict set pulse_base [list [$inst getName] $scene] [late_arrival $clock_pin $scene]
+    }
+    dict set pulse_leaf_base [$inst getName] [leaf_arrivals [$clock_pin getNet]]
+}
 
 source $edits
 record "patch: [llength $new_insts] cells added, [llength $removed] removed ([join $removed {, }])"
@@ -471,45 +526,6 @@ foreach name [dict keys $base_insts] {
         }
     }
 }
-proc late_arrival {iterm scene} {
-    # the report runs at the global level, so the pin and its text are global
-    set ::arrival_pin [sta::db_to_sta_pin $iterm]
-    set ::arrival_scene $scene
-    if {[catch {with_output_to_variable ::arrival_text {report_arrival -scene $::arrival_scene -digits 3 $::arrival_pin}} message]} {
-        error "no arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $message"
-    }
-    set worst ""
-    foreach {- rise_early rise_late} [regexp -all -inline {r (\S+):(\S+)} $::arrival_text] {
-        if {[string is double -strict $rise_late]} {
-            set worst [expr {$worst eq "" ? $rise_late : max($worst, $rise_late)}]
-        }
-    }
-    if {$worst eq ""} {
-        error "no clock arrival at [[$iterm getInst] getName]"
-    }
-    return $worst
-}
-proc leaf_sinks {net} {
-    lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && $iterm ne "NULL" ? $iterm : [continue]}}
-}
-proc leaf_arrivals {net} {
-    set values {}
-    foreach iterm [leaf_sinks $net] {
-        if {[$iterm getInst] in $::new_flops} continue
-        foreach scene {slow fast} {
-            dict set values [list [$iterm getInst] $scene] [late_arrival $iterm $scene]
-        }
-    }
-    return $values
-}
-proc worst_change {before net} {
-    set after [leaf_arrivals $net]
-    set worst 0.0
-    dict for {inst value} $before {
-        set worst [expr {max($worst, abs([dict get $after $inst] - $value))}]
-    }
-    return $worst
-}
 set base_arrivals {}
 foreach net $leaves {
     dict set base_arrivals $net [leaf_arrivals $net]
@@ -720,8 +736,146 @@ if {$worst_clock <= $clock_target} {
     touch $leaf_net
     set clock_nets [concat $siblings [list $leaf_net]]
 }
+
+# the moved pulse registers
+# Their old leaves would reach 80 um and more south to them, so they leave those leaves. Each then takes the leaf
+# near its new place whose arrival there is nearest its base arrival at SS and FF, counting the change to that
+# leaf's other flops too; where the new flops have a leaf buffer of their own, both may take that instead, with the
+# buffer's size chosen so that their arrivals come nearest their base arrivals. Their own arrivals are recorded,
+# and only the other flops are held to the limit, since the pulse registers' paths are all repaired anew.
+set old_leaves {}
+foreach pulse $moved {
+    set clock_pin [$pulse findITerm CLK]
+    dict set old_leaves $pulse [$clock_pin getNet]
+    $clock_pin disconnect
+}
+estimate_parasitics -placement
+foreach pulse $moved {
+    set name [$pulse getName]
+    set old_leaf [dict get $old_leaves $pulse]
+    set after [leaf_arrivals $old_leaf]
+    set old_change 0.0
+    dict for {key value} [dict get $pulse_leaf_base $name] {
+        if {[lindex $key 0] in $moved} continue
+        set old_change [expr {max($old_change, abs([dict get $after $key] - $value))}]
+    }
+    record [format "clock: %s leaves %s, whose other flops then move by %.2f ps" $name [$old_leaf getName] $old_change]
+    set worst_clock [expr {max($worst_clock, $old_change)}]
+    touch $old_leaf
+    lappend clock_nets $old_leaf
+}
+proc pulse_offset {pulse} {
+    set offset 0.0
+    set ::pulse_shift {}
+    foreach scene {slow fast} {
+        set arrival [late_arrival [$pulse findITerm CLK] $scene]
+        set shift [expr {$arrival - [dict get $::pulse_base [list [$pulse getName] $scene]]}]
+        lappend ::pulse_shift [format "%+.2f ps at %s" $shift $scene]
+        set offset [expr {max($offset, abs($shift))}]
+    }
+    return $offset
+}
+
+# each on the nearest-matching leaf within reach
+set choice {}
+set separate_score 0.0
+foreach pulse $moved {
+    set clock_pin [$pulse findITerm CLK]
+    lassign [centre $pulse] px py
+    set best ""
+    foreach net [$block getNets] {
+        if {![string match clknet_leaf_* [$net getName]] || [$net getName] eq "clknet_leaf_skid_clk"} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        lassign [centre [$driver getInst]] bx by
+        if {abs($px - $bx) + abs($py - $by) > $pulse_leaf_reach * $dbu} continue
+        set before [leaf_arrivals $net]
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set change [worst_change $before $net]
+        set own [pulse_offset $pulse]
+        set shifts [join $::pulse_shift ", "]
+        $clock_pin disconnect
+        set score [expr {max($own, $change)}]
+        if {$best eq "" || $score < [lindex $best 1]} {
+            set best [list $net $score $own $change $shifts]
+        }
+    }
+    if {$best eq ""} {
+        error "no clock leaf within $pulse_leaf_reach um of [$pulse getName]"
+    }
+    dict set choice $pulse $best
+    set separate_score [expr {max($separate_score, [lindex $best 1])}]
+}
+
+# both on the new flops' leaf buffer, at each size
+set shared ""
+if {[info exists leaf_buffer]} {
+    set first_master [$leaf_buffer getMaster]
+    foreach pulse $moved {
+        [$pulse findITerm CLK] connect $leaf_net
+    }
+    foreach master_name $leaf_buffer_masters {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "no cell $master_name"
+        }
+        $leaf_buffer swapMaster $master
+        estimate_parasitics -placement
+        set own 0.0
+        foreach pulse $moved {
+            set own [expr {max($own, [pulse_offset $pulse])}]
+        }
+        set change 0.0
+        foreach net $siblings {
+            set change [expr {max($change, [worst_change [dict get $base_arrivals $net] $net])}]
+        }
+        set score [expr {max($own, $change)}]
+        record [format "clock: with %s as the new leaf buffer, the pulse registers and the leaves beside it are within %.2f ps" \
+            $master_name $score]
+        if {$shared eq "" || $score < [lindex $shared 1]} {
+            set shared [list $master $score $change]
+        }
+    }
+    foreach pulse $moved {
+        [$pulse findITerm CLK] disconnect
+    }
+    $leaf_buffer swapMaster $first_master
+}
+if {$shared ne "" && [lindex $shared 1] <= $separate_score} {
+    $leaf_buffer swapMaster [lindex $shared 0]
+    foreach pulse $moved {
+        [$pulse findITerm CLK] connect $leaf_net
+    }
+    record [format "clock: both pulse registers take the new leaf buffer, now %s; arrivals within %.2f ps" \
+        [[lindex $shared 0] getName] [lindex $shared 1]]
+    set worst_clock [expr {max($worst_clock, [lindex $shared 2])}]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {$inst ne $leaf_buffer && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+} else {
+    foreach pulse $moved {
+        lassign [dict get $choice $pulse] net score own change shifts
+        [$pulse findITerm CLK] connect $net
+        record [format "clock: %s takes %s, where it arrives %s against its base arrival and the other flops move by %.2f ps" \
+            [$pulse getName] [$net getName] $shifts $change]
+        set worst_clock [expr {max($worst_clock, $change)}]
+        touch $net
+        lappend clock_nets $net
+    }
+}
+estimate_parasitics -placement
+
 if {$worst_clock > $clock_arrival_limit} {
-    error [format "the new flops move an existing flop's clock by %.2f ps, over %.1f ps" $worst_clock $clock_arrival_limit]
+    error [format "the ECO moves an existing flop's clock by %.2f ps, over %.1f ps" $worst_clock $clock_arrival_limit]
 }
 
 # the placed database, before any routing
@@ -790,7 +944,19 @@ record "limits broken on the global routes: $broken"
 if {$broken > 0} {
     repair_design
 }
-repair_timing -setup
+
+# req_ready reaches the skid valid bit and the pulse registers through one gate. Their hold delay goes in front of
+# their own D pins, since the hold repair otherwise puts it on req_ready's trunk, ahead of the select logic that
+# feeds every bit of both registers.
+unset_dont_use $hold_cells
+foreach flop [list [find_inst u_req.skid_valid] {*}$moved] {
+    set pin [sta::db_to_sta_pin [$flop findITerm D]]
+    set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell $skid_hold_cell -load_pins $pin \
+        -buffer_name skid_hold -net_name skid_hold_net]]
+    $group addInst $delay
+}
+set_dont_use $hold_cells
+repair_timing -setup -setup_margin $skid_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
