@@ -68,12 +68,3 @@ reason = "loaded with the access and held until the request falls; prdata takes 
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "the byte address's bits 1:0 are ignored, and no writable register field lies above bit 10 (interface, Tile registers)"
-
-# a second bench of the top: the design's own bench, which holds the twelve runs that the sign-off allows, with
-# three more seeds of its contention run, so that at 1.25 ns and at 1.111 ns each of the eight slots of the
-# cache's held table waits on a full table and is released (testbench notes, Mutants that survive)
-[[extra_bench]]
-top = "wfe_top_tb"
-files = ["tb/models/ICGx2_ASAP7_75t_L.v", "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v",
-         "tb/models/fakeram_32x46.v", "tb/wfe_tb_pkg.sv", "tb/wfe_top_tb.sv"]
-plusargs = ["+test=contention +seed=2", "+test=contention +seed=4", "+test=contention +seed=5"]

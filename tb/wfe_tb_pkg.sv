@@ -538,6 +538,9 @@ package wfe_tb_pkg;
     int            slot = 0;
     bit            injected = 1'b0;
     int            measure_index = -1;
+    bit            withheld = 1'b0;
+    int            pause_after = -1;
+    int            pause_cycles = 0;
   endclass
 
 endpackage

@@ -12,6 +12,12 @@ module wfe_top_tb;
   localparam int POLICY_PAIRS = 1;
   localparam int POLICY_STAGGER = 2;
   localparam int POLICY_MEASURE = 3;
+  localparam int POLICY_HELD = 4;
+
+  localparam int READY_RANDOM = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_TOGGLE = 2;
+  localparam int READY_MIXED = 3;
 
   localparam int SLOT_IDLE = 0;
   localparam int SLOT_ASKED = 1;
@@ -123,6 +129,9 @@ module wfe_top_tb;
   int     credit_delay_min;
   int     credit_delay_max;
   int     req_ready_percent;
+  int     ready_mode;
+  bit     ready_high_for_burst;
+  string  required_patterns;
   int     full_format_percent;
   int     depth_change_max;
   int     start_il_depth;
@@ -166,6 +175,38 @@ module wfe_top_tb;
 
   bit     req_hold_pending;
   logic [63:0] req_held_data;
+  int     hold_length;
+  int     held_beats;
+  int     longest_hold;
+
+  // req_ready history (bit 0 the cycle just sampled) and the patterns it has made
+  bit [3:0] ready_history;
+  bit [3:0] offered_history;
+  int     ready_low_streak;
+  bit     release_hold;
+  int     release_wait;
+  int     release_waited;
+  bit     release_low_at_rise;
+  int     pattern_release;
+  int     pattern_single;
+  int     pattern_full;
+  int     pattern_toggle;
+  int     burst_checks;
+
+  // request scoreboard: the beats whose order the bench has fixed, oldest first
+  logic [63:0] expected_requests[$];
+  logic [63:0] expected_masks[$];
+  string  expected_causes[$];
+  logic [63:0] last_request;
+  int     scored_requests;
+
+  // group requests after a core reset, round robin
+  int     group_burst_next;
+  int     group_burst_start;
+  longint group_burst_first_cycle;
+  bit     group_burst_ready;
+  bit     withhold_fetches;
+  int     held_rounds;
 
   net_item items[$];
   net_item current_item;
@@ -275,6 +316,9 @@ module wfe_top_tb;
     credit_delay_min = 1;
     credit_delay_max = 6;
     req_ready_percent = 85;
+    ready_mode = READY_RANDOM;
+    ready_high_for_burst = 0;
+    required_patterns = "release";
     full_format_percent = 0;
     depth_change_max = 0;
     start_il_depth = 8;
@@ -287,6 +331,8 @@ module wfe_top_tb;
       "workload": begin
         group_limit = 0;
         credit_delay_max = 3;
+        ready_high_for_burst = 1;
+        required_patterns = "release single burst hold";
       end
       "tags": begin
         case_name = "tags";
@@ -312,10 +358,13 @@ module wfe_top_tb;
         req_ready_percent = 40;
         full_format_percent = 30;
         depth_change_max = 15;
+        required_patterns = "release single hold";
       end
       "mirror": begin
         case_name = "mirror";
         req_ready_percent = 50;
+        ready_mode = READY_MIXED;
+        required_patterns = "release single toggle hold";
         credit_delay_min = 0;
         credit_delay_max = 2;
       end
@@ -337,6 +386,7 @@ module wfe_top_tb;
         flit_gap_percent = 60;
         flit_gap_max = 16;
         header_gap_max = 12;
+        required_patterns = "release full toggle held hold";
       end
       "core_reset": begin
         group_limit = 24;
@@ -365,6 +415,7 @@ module wfe_top_tb;
     void'($value$plusargs("second_case=%s", second_case_name));
     void'($value$plusargs("groups=%d", group_limit));
     void'($value$plusargs("cycles=%d", cycle_limit));
+    void'($value$plusargs("ready_percent=%d", req_ready_percent));
     trace = $test$plusargs("trace");
     if (!$value$plusargs("flip_entry=%d", flip_entry))
       flip_entry = -1;
@@ -591,6 +642,61 @@ module wfe_top_tb;
     items.push_back(item);
   endfunction
 
+  // request scoreboard
+  function automatic void expect_request(logic [63:0] request, string cause);
+    expected_requests.push_back(request);
+    expected_masks.push_back('1);
+    expected_causes.push_back(cause);
+  endfunction
+
+  // the interface leaves free which miss-table entry a fetch takes, so the entry field is not compared
+  function automatic void expect_fetch(bit [23:0] node_id, int count_m1, string cause);
+    expected_requests.push_back({2'd0, 3'd0, node_id, 3'(count_m1), 32'd0});
+    expected_masks.push_back(~{2'd0, 3'b111, 59'd0});
+    expected_causes.push_back(cause);
+  endfunction
+
+  // While the scoreboard holds beats, each request taken must be the oldest of them. A beat found further
+  // back has overtaken the ones before it, and one found nowhere was repeated or was never formed.
+  function automatic void score_request(logic [63:0] request);
+    int position;
+    if (expected_requests.size() == 0) begin
+      last_request = request;
+      return;
+    end
+    position = -1;
+    foreach (expected_requests[i])
+      if ((request & expected_masks[i]) === expected_requests[i] && position < 0)
+        position = i;
+    if (position == 0) begin
+      scored_requests++;
+    end else if (position > 0) begin
+      fail($sformatf("request %016h (%s) overtakes %016h (%s)", request, expected_causes[position],
+                     expected_requests[0], expected_causes[0]));
+    end else if (request === last_request) begin
+      fail($sformatf("request %016h repeated; %016h (%s) expected", request, expected_requests[0],
+                     expected_causes[0]));
+    end else begin
+      fail($sformatf("request %016h where %016h (%s) is expected", request, expected_requests[0],
+                     expected_causes[0]));
+      position = 0;
+    end
+    if (position >= 0) begin
+      expected_requests.delete(position);
+      expected_masks.delete(position);
+      expected_causes.delete(position);
+    end
+    last_request = request;
+  endfunction
+
+  function automatic void check_scoreboard_empty(string when);
+    foreach (expected_requests[i])
+      fail($sformatf("request %016h (%s) never left the port %s", expected_requests[i], expected_causes[i], when));
+    expected_requests.delete();
+    expected_masks.delete();
+    expected_causes.delete();
+  endfunction
+
   // requests
   function automatic void handle_request(logic [63:0] request);
     int kind;
@@ -598,10 +704,9 @@ module wfe_top_tb;
     last_activity = cycle;
     if (trace)
       note($sformatf("request %016h", request));
-    if (!marker_seen && kind != 2) begin
-      fail($sformatf("first request after the core reset is %016h, not the marker", request));
+    score_request(request);
+    if (!marker_seen && kind != 2)
       marker_seen = 1;
-    end
 
     case (kind)
       2: begin
@@ -610,6 +715,8 @@ module wfe_top_tb;
         if (request[61:0] != 0)
           fail($sformatf("marker %016h has bits set", request));
         marker_seen = 1;
+        if (release_low_at_rise && release_waited > 0)
+          pattern_release++;
         // unanswered group requests of before the reset are forgotten
         begin
           net_item echo;
@@ -644,6 +751,10 @@ module wfe_top_tb;
         if (entry_busy[entry])
           fail($sformatf("fetch of %06h names entry %0d, which still waits for node %06h", first_id, entry,
                          entry_item[entry].first_id));
+        for (int e = 0; e < ENTRIES; e++)
+          if (entry_busy[e] && e != entry && entry_item[e].first_id == first_id)
+            fail($sformatf("fetch of %06h repeats the fetch of entry %0d, which still waits for it", first_id, e));
+
         if (!net_case.nodes.exists(first_id)) begin
           fail($sformatf("fetch of node %06h, which is not in the tree", first_id));
         end else begin
@@ -670,6 +781,7 @@ module wfe_top_tb;
           measure_flit_cycle.push_back(-1);
         end
         add_item(item, latency);
+        item.withheld = withhold_fetches;
         entry_busy[entry] = 1;
         entry_item[entry] = item;
         busy_entries++;
@@ -696,6 +808,28 @@ module wfe_top_tb;
           fail($sformatf("group request for lane %0d slot %0d with CTRL.run clear", lane, slot));
         if (slot_state[lane][slot] == SLOT_ASKED || slot_state[lane][slot] == SLOT_ANSWERED)
           fail($sformatf("lane %0d slot %0d asked for again before a descriptor filled it", lane, slot));
+
+        // Every slot is free after a core reset, so the first eight group requests take all slots round robin
+        // from the first one asked, and with req_ready high throughout they leave one a cycle.
+        if (group_burst_next < LANES * SLOTS) begin
+          int expected;
+          if (group_burst_next == 0) begin
+            group_burst_first_cycle = cycle;
+            group_burst_ready = 1;
+            group_burst_start = 2 * lane + slot;
+          end
+          expected = (group_burst_start + group_burst_next) % (LANES * SLOTS);
+          if (2 * lane + slot != expected)
+            fail($sformatf("group request %0d after the core reset is for lane %0d slot %0d, not lane %0d slot %0d",
+                           group_burst_next, lane, slot, expected / 2, expected % 2));
+          group_burst_next++;
+          if (group_burst_next == LANES * SLOTS && group_burst_ready) begin
+            burst_checks++;
+            if (cycle - group_burst_first_cycle != LANES * SLOTS - 1)
+              fail($sformatf("the first %0d group requests took %0d cycles with req_ready high throughout",
+                             LANES * SLOTS, cycle - group_burst_first_cycle + 1));
+          end
+        end
         slot_state[lane][slot] = SLOT_ASKED;
         slot_asked_cycle[lane][slot] = cycle;
       end
@@ -787,6 +921,8 @@ module wfe_top_tb;
         gap_left = rng.chance(flit_gap_percent) ? rng.range(0, flit_gap_max) : 0;
         if (current_flit == 2 && current_item.kind == ITEM_NODE && late_sibling_gap > 0)
           gap_left = late_sibling_gap;
+        if (current_item.pause_after == current_flit - 1)
+          gap_left = current_item.pause_cycles;
       end
     end else if (rsp_valid === 1'b1) begin
       return;
@@ -803,7 +939,7 @@ module wfe_top_tb;
       foreach (items[i]) begin
         bit blocked;
         blocked = 0;
-        if (items[i].ready_cycle > cycle)
+        if (items[i].ready_cycle > cycle || items[i].withheld)
           continue;
         if (items[i].kind == ITEM_ECHO)
           foreach (items[k])
@@ -953,6 +1089,10 @@ module wfe_top_tb;
         end
       end
 
+      // the held-table rounds answer the slots themselves
+      POLICY_HELD: begin
+      end
+
       POLICY_STAGGER: begin
         int first_slot [LANES];
         int stagger;
@@ -1027,11 +1167,36 @@ module wfe_top_tb;
     waiting_echo = 1;
     req_hold_pending = 0;
     group_request_since_reset = 0;
+    group_burst_next = 0;
+    expected_requests.delete();
+    expected_masks.delete();
+    expected_causes.delete();
+    expect_request({2'd2, 62'd0}, "the marker after the core reset");
+    release_hold = 1;
+    release_wait = rng.range(1, 24);
+    release_waited = 0;
+    release_low_at_rise = 0;
+  endfunction
+
+  // req_ready for the next cycle: low from each core reset until the marker has waited, high for the first
+  // group requests where a run asks for it, else the run's pattern
+  function automatic bit ready_next();
+    if (release_hold)
+      return 0;
+    if (ready_high_for_burst)
+      return 1;
+    case (ready_mode)
+      READY_LOW: return 0;
+      READY_TOGGLE: return !next_req_ready;
+      READY_MIXED: return (cycle / 300) % 2 == 0 ? !next_req_ready : rng.chance(req_ready_percent);
+      default: return rng.chance(req_ready_percent);
+    endcase
   endfunction
 
   // clk domain: sample at the edge, drive for the next one
   task automatic monitor_step();
     bit transferred;
+    bit reset_clears_port;
     cycle++;
     if (rst_n !== 1'b1) begin
       fall_edges++;
@@ -1058,8 +1223,10 @@ module wfe_top_tb;
       next_il_credit = '0;
       return;
     end
-    if (rst_n === 1'b1 && rise_edges == 1 && reset_took)
+    if (rst_n === 1'b1 && rise_edges == 1 && reset_took) begin
       reset_end_cycle = cycle;
+      release_low_at_rise = req_ready !== 1'b1;
+    end
 
     // no transfer while in reset
     if (top_quiet) begin
@@ -1094,14 +1261,50 @@ module wfe_top_tb;
     end
 
     // requests
-    if (req_hold_pending && rst_n === 1'b1)
-      if (req_valid !== 1'b1 || req_data !== req_held_data)
-        fail($sformatf("request %016h was withdrawn or changed before req_ready", req_held_data));
-    if (req_valid === 1'b1 && req_ready === 1'b1 && !top_quiet)
+    // A beat offered while req_ready is low must stay, every bit and the valid, until it is taken. The core
+    // reset clears the port three edges after rst_n is first sampled low, so only from then on may it go.
+    reset_clears_port = rst_n !== 1'b1 && fall_edges >= 4;
+    if (req_hold_pending && !reset_clears_port) begin
+      request_held: assert (req_valid === 1'b1)
+        else fail($sformatf("request %016h was withdrawn after %0d cycles before req_ready", req_held_data,
+                            hold_length));
+      request_unchanged: assert (req_valid !== 1'b1 || req_data === req_held_data)
+        else fail($sformatf("request %016h changed to %016h (bits %016h) after %0d cycles before req_ready",
+                            req_held_data, req_data, req_held_data ^ req_data, hold_length));
+    end
+    ready_history = {ready_history[2:0], req_ready === 1'b1};
+    offered_history = {offered_history[2:0], req_valid === 1'b1 && !top_quiet};
+    if (req_ready === 1'b1)
+      ready_low_streak = 0;
+    else
+      ready_low_streak++;
+    if (group_burst_next > 0 && group_burst_next < LANES * SLOTS && req_ready !== 1'b1)
+      group_burst_ready = 0;
+    if (release_hold && req_valid === 1'b1 && !top_quiet)
+      release_waited++;
+    if (req_valid === 1'b1 && req_ready === 1'b1 && !top_quiet) begin
       handle_request(req_data);
-    req_hold_pending = req_valid === 1'b1 && req_ready !== 1'b1;
+      if (ready_history == 4'b0101)
+        pattern_toggle++;
+      if (hold_length > 0) begin
+        held_beats++;
+        if (hold_length > longest_hold)
+          longest_hold = hold_length;
+      end
+    end
+    if (ready_history == 4'b1101 && offered_history[1])
+      pattern_single++;
+    req_hold_pending = req_valid === 1'b1 && req_ready !== 1'b1 && !reset_clears_port;
+    if (req_hold_pending)
+      hold_length++;
+    else
+      hold_length = 0;
     req_held_data = req_data;
-    next_req_ready = rng.chance(req_ready_percent);
+    if (release_hold && release_waited >= release_wait)
+      release_hold = 0;
+    if (ready_high_for_burst && group_burst_next == LANES * SLOTS)
+      ready_high_for_burst = 0;
+    next_req_ready = ready_next();
 
     // responses
     transferred = rsp_valid === 1'b1 && rsp_ready === 1'b1;
@@ -1354,6 +1557,28 @@ module wfe_top_tb;
                      outstanding[lane]));
   endfunction
 
+  // with the walks over and CTRL.run set, every slot is free and must have asked for a group
+  task automatic check_all_asked();
+    int waited;
+    bit all_asked;
+    waited = 0;
+    do begin
+      all_asked = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int s = 0; s < SLOTS; s++)
+          if (slot_state[lane][s] != SLOT_ASKED)
+            all_asked = 0;
+      if (!all_asked) begin
+        @(negedge clk);
+        waited++;
+      end
+    end while (!all_asked && waited < 400);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int s = 0; s < SLOTS; s++)
+        if (slot_state[lane][s] != SLOT_ASKED)
+          fail($sformatf("lane %0d slot %0d is free with CTRL.run set and has not asked for a group", lane, s));
+  endtask
+
   // registers against what the bench saw
   task automatic check_counters(bit exact_rx);
     bit [31:0] value;
@@ -1361,6 +1586,8 @@ module wfe_top_tb;
     int        cache_hits;
     int        cache_misses;
     int        fetches;
+    if (run_enabled && waiting_groups.size() == 0)
+      check_all_asked();
     misses = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       check_register(REG_ENTRIES + 12'(16 * lane), entries_seen[lane], '1, $sformatf("ENTRIES%0d", lane));
@@ -1720,6 +1947,161 @@ module wfe_top_tb;
     wait_quiet();
     check_counters(1);
     note($sformatf("%0d staggered rounds", stagger_rounds));
+    held_table_rounds();
+  endtask
+
+  function automatic net_item node_item_of(bit [23:0] first_id);
+    foreach (items[i])
+      if (items[i].kind == ITEM_NODE && items[i].first_id == first_id && !items[i].injected)
+        return items[i];
+    return null;
+  endfunction
+
+  function automatic bit item_pending(net_item item);
+    if (current_item == item)
+      return 1;
+    foreach (items[i])
+      if (items[i] == item)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic give_up(string message);
+    fail(message);
+    report_state();
+    $finish;
+  endtask
+
+  // Each slot in turn finds every miss-table entry busy and waits until one is freed. Seven slots wait on
+  // root fetches that the bench holds back. The eighth gets its root, misses the block of its eight leaves,
+  // and receives that response up to body flit 0 only, so it wakes, walks into a leaf that the flit did not
+  // carry and misses again with the table full. The rest of the response then frees the entry.
+  task automatic held_table_rounds();
+    tree_case      held_tree;
+    string         message;
+    group_instance walking [LANES * SLOTS];
+    bit [31:0]     status;
+    int            waited;
+    held_tree = new();
+    held_tree.synthesize(rng, 2 * LANES * SLOTS, 24'h5C0000, 16'h5C00, "held");
+    if (!held_tree.prepare(message))
+      fail(message);
+    foreach (held_tree.groups[i])
+      reserved_id[held_tree.groups[i].id] = 1;
+    net_case = held_tree;
+    policy = POLICY_HELD;
+    flit_gap_percent = 0;
+    header_gap_max = 0;
+    withhold_fetches = 1;
+
+    // eight root misses, far enough apart to fix their order, while req_ready stays low
+    ready_mode = READY_LOW;
+    for (int k = 0; k < LANES * SLOTS; k++) begin
+      net_item descriptor;
+      walking[k] = make_instance(held_tree, k, 0);
+      expect_fetch(held_tree.groups[k].root, 0, $sformatf("root miss %0d of lane %0d slot %0d", k, k / 2, k % 2));
+      answer(k / 2, k % 2, walking[k], 2);
+      descriptor = items[$];
+      while (item_pending(descriptor))
+        @(negedge clk);
+      wait_cycles(100);
+    end
+    apb_read(REG_STATUS, status);
+    if (status[19:12] != 8'hFF || !status[3])
+      fail($sformatf("STATUS %08h after eight root misses: the miss table is not full", status));
+    else if (ready_low_streak >= 128)
+      pattern_full++;
+    note($sformatf("req_ready low for %0d cycles, STATUS %08h", ready_low_streak, status));
+
+    // the port drains with req_ready toggling, in the order of the misses
+    ready_mode = READY_TOGGLE;
+    waited = 0;
+    while (expected_requests.size() != 0 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    check_scoreboard_empty("400 cycles after req_ready began to toggle");
+
+    for (int k = 0; k < LANES * SLOTS; k++) begin
+      int        lane;
+      int        slot;
+      net_item   item;
+      bit [23:0] root;
+      lane = k / 2;
+      slot = k % 2;
+      root = held_tree.groups[walking[k].index].root;
+      item = node_item_of(root);
+      if (item == null)
+        give_up($sformatf("no fetch of root %06h for lane %0d slot %0d", root, lane, slot));
+      expect_fetch(root + 24'd1, 7, $sformatf("leaves of root %06h", root));
+      expect_request({2'd1, 2'(lane), 1'(slot), 59'd0}, $sformatf("lane %0d slot %0d free again", lane, slot));
+      item.withheld = 0;
+      item.ready_cycle = cycle;
+
+      // the leaf block comes up to body flit 0, then pauses
+      waited = 0;
+      item = null;
+      while (item == null && waited < 600) begin
+        @(negedge clk);
+        waited++;
+        item = node_item_of(root + 24'd1);
+      end
+      if (item == null)
+        give_up($sformatf("lane %0d slot %0d never fetched the leaves of root %06h", lane, slot, root));
+      if (busy_entries != ENTRIES)
+        fail($sformatf("%0d fetches wait when lane %0d slot %0d misses its leaves, not %0d", busy_entries, lane,
+                       slot, ENTRIES));
+      item.pause_after = 1;
+      item.pause_cycles = 200;
+      item.withheld = 0;
+      item.ready_cycle = cycle;
+      while (item_pending(item))
+        @(negedge clk);
+
+      // its group ends only if the miss held on the full table was looked up again
+      waited = 0;
+      while (!walking[k].ended && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!walking[k].ended)
+        give_up($sformatf("lane %0d slot %0d: group %04h stops %0d cycles after the last flit of its leaves; a miss held on the full miss table was not released",
+                          lane, slot, walking[k].id, waited));
+      held_rounds++;
+
+      // a new group on the slot keeps seven root fetches waiting
+      waited = 0;
+      while (slot_state[lane][slot] != SLOT_ASKED && waited < 600) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (slot_state[lane][slot] != SLOT_ASKED)
+        give_up($sformatf("lane %0d slot %0d does not ask for a group after its group ended", lane, slot));
+      walking[k] = make_instance(held_tree, LANES * SLOTS + k, 0);
+      root = held_tree.groups[walking[k].index].root;
+      expect_fetch(root, 0, $sformatf("second root miss of lane %0d slot %0d", lane, slot));
+      answer(lane, slot, walking[k], 2);
+      waited = 0;
+      while (node_item_of(root) == null && waited < 600) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (node_item_of(root) == null)
+        give_up($sformatf("lane %0d slot %0d never fetched root %06h", lane, slot, root));
+    end
+    note($sformatf("held table: %0d slots waited on a full miss table and were released", held_rounds));
+    check_scoreboard_empty("by the end of the held-table rounds");
+
+    withhold_fetches = 0;
+    foreach (items[i])
+      if (items[i].withheld) begin
+        items[i].withheld = 0;
+        items[i].ready_cycle = cycle + rng.range(1, 20);
+      end
+    ready_mode = READY_RANDOM;
+    wait_done();
+    wait_quiet();
+    check_counters(1);
   endtask
 
   task automatic core_reset_in_traffic(int round);
@@ -2107,6 +2489,31 @@ module wfe_top_tb;
     check_counters(0);
   endtask
 
+  // the req_ready patterns that the run is meant to make must have occurred
+  function automatic void check_patterns();
+    string names [7] = '{"release", "single", "full", "toggle", "burst", "held", "hold"};
+    int    counts [7];
+    string line;
+    counts = '{pattern_release, pattern_single, pattern_full, pattern_toggle, burst_checks, held_rounds, held_beats};
+    line = "req_ready patterns:";
+    foreach (names[i])
+      line = {line, $sformatf(" %s %0d", names[i], counts[i])};
+    note($sformatf("%s (longest hold %0d cycles); required: %s", line, longest_hold, required_patterns));
+    foreach (names[i])
+      if (has_word(required_patterns, names[i]) && counts[i] == 0)
+        fail($sformatf("the run never made the req_ready pattern %s", names[i]));
+    check_scoreboard_empty("by the end of the run");
+    note($sformatf("request scoreboard: %0d requests taken in the expected order", scored_requests));
+  endfunction
+
+  function automatic bit has_word(string text, string word);
+    for (int i = 0; i + word.len() <= text.len(); i++)
+      if (text.substr(i, i + word.len() - 1) == word && (i == 0 || text[i - 1] == " ")
+          && (i + word.len() == text.len() || text[i + word.len()] == " "))
+        return 1;
+    return 0;
+  endfunction
+
   // run
   task automatic initialize();
     clk = 1'b0;
@@ -2160,6 +2567,29 @@ module wfe_top_tb;
     sequence_counter = 0;
     fetch_count_total = 0;
     req_hold_pending = 0;
+    hold_length = 0;
+    held_beats = 0;
+    longest_hold = 0;
+    ready_history = 0;
+    offered_history = 0;
+    ready_low_streak = 0;
+    release_hold = 0;
+    release_wait = 0;
+    release_waited = 0;
+    release_low_at_rise = 0;
+    pattern_release = 0;
+    pattern_single = 0;
+    pattern_full = 0;
+    pattern_toggle = 0;
+    burst_checks = 0;
+    group_burst_next = 0;
+    group_burst_start = 0;
+    group_burst_first_cycle = 0;
+    last_request = '0;
+    scored_requests = 0;
+    group_burst_ready = 0;
+    withhold_fetches = 0;
+    held_rounds = 0;
     current_item = null;
     current_flit = 0;
     gap_left = 0;
@@ -2266,6 +2696,7 @@ module wfe_top_tb;
 
     note($sformatf("%0d groups walked, %0d entries checked, %0d fetches in all", all_instances.size(),
                    entry_check_count, fetch_count_total));
+    check_patterns();
     if (error_count != 0)
       $display("BENCH FAIL: %0d errors", error_count);
     else
