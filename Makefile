@@ -32,6 +32,29 @@ bench-lane:
 bench-top:
 	$(SIGNOFF) run signoff/wfe_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-top-bench
 
+# the top bench's request checks on faulty copies of the request port and miss table (runs/request_probe.py):
+# every run of the design's bench on each copy, one of which must fail, and on an unchanged copy, where all
+# must pass; then the workload run with req_ready never low, whose missing pattern must fail it
+REQUEST_PROBE_OUT ?= $(BUILD)/request-probe
+REQUEST_PROBE_PERIOD ?= 1.25
+REQUEST_PROBE_EDITS = swap fetch_swap changed lost bubble repeat
+request_probe_run = $(call simulate,$(REQUEST_PROBE_OUT)/$(1)/files.f,wfe_top_tb,1) $(2) +period_ns=$(REQUEST_PROBE_PERIOD) \
+	> $(REQUEST_PROBE_OUT)/$(1)_$$($(PYTHON) runs/request_probe.py name "$(2)").log 2>&1
+.PHONY: bench-request-probe
+bench-request-probe:
+	@mkdir -p $(REQUEST_PROBE_OUT) && rm -f $(REQUEST_PROBE_OUT)/*.log
+	@$(PYTHON) runs/request_probe.py runs > $(REQUEST_PROBE_OUT)/runs.txt
+	@status=0; \
+	for edit in none $(REQUEST_PROBE_EDITS); do \
+	  $(PYTHON) runs/request_probe.py list $$edit $(REQUEST_PROBE_OUT) > /dev/null || exit 1; \
+	  while IFS= read -r args; do $(call request_probe_run,$$edit,$$args); done < $(REQUEST_PROBE_OUT)/runs.txt; \
+	  if [ $$edit = none ]; then expect=passed; else expect=caught; fi; \
+	  $(PYTHON) runs/request_probe.py judge $$expect $$edit $(REQUEST_PROBE_OUT)/$${edit}_*.log || status=1; \
+	done; \
+	$(call request_probe_run,none,+test=workload +ready_percent=100); \
+	$(PYTHON) runs/request_probe.py judge caught patterns $(REQUEST_PROBE_OUT)/none_test-workload_ready_percent-100.log || status=1; \
+	if [ $$status -eq 0 ]; then echo "request probe: PASS"; else echo "request probe: FAIL"; fi; exit $$status
+
 # constraints and taps before routing
 early-lane: $(BUILD)/$(LANE)/3_4_detail.def
 	$(SIGNOFF) run signoff/wfe_lane.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-lane-early
@@ -44,7 +67,7 @@ ci: reference-check cases-check
 	$(MAKE) bench-lane bench-top ci-layout
 ci-layout:
 	$(MAKE) lane-place top-place
-	$(MAKE) lane-place-equivalence early-lane early-top checks
+	$(MAKE) lane-place-equivalence early-lane early-top checks skid-ci
 
 # every level from the RTL to GDS, the whole sign-off at each level, then the own checks; a failing level stops nothing
 # the revision follows the base, from the base's routed databases
@@ -62,7 +85,7 @@ signoff-base: lane-gds lane-views skid-top run-pictures $(GRADE_DESIGNS)
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/base.failed
 	$(SIGNOFF) run signoff/$(CONFIG_LANE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(CONFIG_LANE) || touch $(SIGNOFF_OUT)/base.failed
 	$(SIGNOFF) run signoff/$(CONFIG_TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(CONFIG_TOP) || touch $(SIGNOFF_OUT)/base.failed
-	$(MAKE) checks checks-final || touch $(SIGNOFF_OUT)/base.failed
+	$(MAKE) checks checks-final skid-equivalence skid-request-report || touch $(SIGNOFF_OUT)/base.failed
 	test ! -e $(SIGNOFF_OUT)/base.failed
 signoff-revision: eco $(PICTURES)/wfe_top_eco_layout.png
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/revision.failed

@@ -158,7 +158,7 @@ cce7ac9*, except R4-2. That row rests on the sign-off's own power and drop
 of the same lane under the corrected lane limits (*Lane power and static
 drop from the sign-off*). The rows R5-1 to R5-10 rest on the checks and
 sign-off runs of *make signoff of release 1.4 at commit RELEASE14* at both
-grades, and on the bench runs of *Request port bench*.
+grades, and on the bench runs of *Request port testbench of release 1.4*.
 
 ======= ================================================================== ================================================ ==========
 id      fix                                                                covered by                                       state

@@ -59,67 +59,67 @@ wfe_lane_eco,setup_slack_ns,0.089703
 wfe_lane_eco,synth_cells,15349
 wfe_lane_eco,timed_endpoints,18838
 wfe_lane_eco,wire_length_um,135681
-wfe_top,bench_cycles,28651
+wfe_top,bench_cycles,29059
 wfe_top,bench_flit_to_il_cycles,10
 wfe_top,bench_visit_cycles,7
-wfe_top,cell_area_um2,2808.66
+wfe_top,cell_area_um2,2843.27
 wfe_top,core_area_um2,62883.2
 wfe_top,die_area_um2,63994.2
 wfe_top,excepted_endpoints,344
 wfe_top,exceptions,9
-wfe_top,hold_slack_ns,0.009218
+wfe_top,hold_slack_ns,0.009232
 wfe_top,max_delays_ns,1.25
 wfe_top,period_ns,1.25
-wfe_top,power_mw,142.061
+wfe_top,power_mw,142.127
 wfe_top,setup_slack_ns,0.194726
-wfe_top,synth_cells,12481
-wfe_top,timed_endpoints,19068
-wfe_top,wire_length_um,278990
-wfe_top_900,bench_cycles,29481
+wfe_top,synth_cells,12652
+wfe_top,timed_endpoints,19200
+wfe_top,wire_length_um,281199
+wfe_top_900,bench_cycles,29598
 wfe_top_900,bench_flit_to_il_cycles,10
 wfe_top_900,bench_visit_cycles,7
-wfe_top_900,cell_area_um2,2770.21
+wfe_top_900,cell_area_um2,2806.61
 wfe_top_900,core_area_um2,62883.2
 wfe_top_900,die_area_um2,63994.2
 wfe_top_900,excepted_endpoints,344
 wfe_top_900,exceptions,9
-wfe_top_900,hold_slack_ns,0.006905
+wfe_top_900,hold_slack_ns,0.007315
 wfe_top_900,max_delays_ns,1.111
 wfe_top_900,period_ns,1.111
-wfe_top_900,power_mw,159.892
-wfe_top_900,setup_slack_ns,0.150778
-wfe_top_900,synth_cells,12523
-wfe_top_900,timed_endpoints,19068
-wfe_top_900,wire_length_um,284532
-wfe_top_900_eco,bench_cycles,29481
+wfe_top_900,power_mw,159.919
+wfe_top_900,setup_slack_ns,0.154472
+wfe_top_900,synth_cells,12694
+wfe_top_900,timed_endpoints,19200
+wfe_top_900,wire_length_um,287284
+wfe_top_900_eco,bench_cycles,29598
 wfe_top_900_eco,bench_flit_to_il_cycles,10
 wfe_top_900_eco,bench_visit_cycles,7
-wfe_top_900_eco,cell_area_um2,2770.21
+wfe_top_900_eco,cell_area_um2,2806.61
 wfe_top_900_eco,core_area_um2,62883.2
 wfe_top_900_eco,die_area_um2,63994.2
 wfe_top_900_eco,excepted_endpoints,344
 wfe_top_900_eco,exceptions,9
-wfe_top_900_eco,hold_slack_ns,0.006905
+wfe_top_900_eco,hold_slack_ns,0.007315
 wfe_top_900_eco,max_delays_ns,1.111
 wfe_top_900_eco,period_ns,1.111
-wfe_top_900_eco,power_mw,159.892
-wfe_top_900_eco,setup_slack_ns,0.142393
-wfe_top_900_eco,synth_cells,12523
-wfe_top_900_eco,timed_endpoints,19068
-wfe_top_900_eco,wire_length_um,284649
-wfe_top_eco,bench_cycles,28651
+wfe_top_900_eco,power_mw,159.918
+wfe_top_900_eco,setup_slack_ns,0.144285
+wfe_top_900_eco,synth_cells,12694
+wfe_top_900_eco,timed_endpoints,19200
+wfe_top_900_eco,wire_length_um,287403
+wfe_top_eco,bench_cycles,29059
 wfe_top_eco,bench_flit_to_il_cycles,10
 wfe_top_eco,bench_visit_cycles,7
-wfe_top_eco,cell_area_um2,2808.66
+wfe_top_eco,cell_area_um2,2843.27
 wfe_top_eco,core_area_um2,62883.2
 wfe_top_eco,die_area_um2,63994.2
 wfe_top_eco,excepted_endpoints,344
 wfe_top_eco,exceptions,9
-wfe_top_eco,hold_slack_ns,0.009218
+wfe_top_eco,hold_slack_ns,0.009232
 wfe_top_eco,max_delays_ns,1.25
 wfe_top_eco,period_ns,1.25
-wfe_top_eco,power_mw,142.061
+wfe_top_eco,power_mw,142.127
 wfe_top_eco,setup_slack_ns,0.194726
-wfe_top_eco,synth_cells,12481
-wfe_top_eco,timed_endpoints,19068
-wfe_top_eco,wire_length_um,278707
+wfe_top_eco,synth_cells,12652
+wfe_top_eco,timed_endpoints,19200
+wfe_top_eco,wire_length_um,280909
