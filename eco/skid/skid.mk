@@ -82,7 +82,8 @@ bad-skid-patch: $(BUILD)/$(TOP)/1_synth.v
 # what CI can check of the ECO without a routed base: the patch, its proof, req_ready's cone in the patched
 # synthesized netlist (and release 1.3's failing it), and the patch refusing a bad input
 .PHONY: skid-ci
-skid-ci: skid-equivalence check-request-cone bad-request-cone bad-skid-patch
+skid-ci: $(SKID_TOP)/1_synth.v
+	$(MAKE) --no-print-directory skid-equivalence check-request-cone bad-request-cone bad-skid-patch
 
 # how the request ports time on release 1.3's top and on the ECO'd top, under the base's constraints, one corner
 # a session
