@@ -47,7 +47,7 @@ bench-request-probe:
 	@status=0; \
 	for edit in none $(REQUEST_PROBE_EDITS); do \
 	  $(PYTHON) runs/request_probe.py list $$edit $(REQUEST_PROBE_OUT) > /dev/null || exit 1; \
-	  while IFS= read -r args; do $(call request_probe_run,$$edit,$$args); done < $(REQUEST_PROBE_OUT)/runs.txt; \
+	  while IFS= read -r args; do $(call request_probe_run,$${edit},$$args); done < $(REQUEST_PROBE_OUT)/runs.txt; \
 	  if [ $$edit = none ]; then expect=passed; else expect=caught; fi; \
 	  $(PYTHON) runs/request_probe.py judge $$expect $$edit $(REQUEST_PROBE_OUT)/$${edit}_*.log || status=1; \
 	done; \

@@ -31,9 +31,10 @@ Each run's name is its output folder.
 ================ ==============================================================================================
 run              command
 ================ ==============================================================================================
-top-function     ``signoff run signoff/wfe_top.toml --only design,bench,coverage,mutants -j 3``
-top900-function  the same on ``signoff/wfe_top_900.toml``, with the grade's design file written as below
-top900-gatesim   ``signoff run`` of the same grade configuration with ``--only gatesim -j 3``
+top-bench        ``signoff run signoff/wfe_top.toml --only design,bench,coverage,mutants -j 3``
+top900-bench     the same on ``signoff/wfe_top_900.toml``, with the grade's design file written as below
+top-gatesim      ``signoff run signoff/wfe_top.toml --only gatesim -j 3``
+top900-gatesim   the same on the grade's configuration
 request-probe    ``make bench-request-probe REQUEST_PROBE_OUT=<folder>`` (``runs/request_probe.py``), see below
 grade-probe      ``make -f runs/grade/grade.mk PROBE_OUT=<folder> grade-mutant-probe``, then
                  ``grade-mutant-probe-bad``
@@ -45,17 +46,18 @@ with ``make GRADE=900 BUILD=<folder> <folder>/designs/design.json`` into the
 run's own folder (the release's design file with ``clk`` at 1.111 ns and the
 grade's constraints), and the runs read a copy of ``signoff/wfe_top_900.toml``
 that differs only in that path and in naming the run ``wfe_top_900``. The
-first attempt of top-function was stopped by a signal from outside the run
-while its bench was compiling, and was run again from the start. The probes
-ran in the simulator, the sign-off runs in Verilator.
+probes ran in the simulator, the sign-off runs in Verilator.
 
 Sign-off's function checks
 --------------------------
 
-Both runs ended in SIGNOFF PARTIAL with every check that was run passing.
+Every run ended in SIGNOFF PARTIAL with every check that was run passing.
+The gate-level runs read the skid top's synthesized netlist and the final
+netlist of its layout (``build/skid/wfe_top`` and ``build/900/skid/wfe_top``)
+as the build held them at the time.
 
 ================================= ================ ================
-check                             top-function     top900-function
+check                             top-bench        top900-bench
 ================================= ================ ================
 design                            PASS, 14 of 14   PASS, 14 of 14
 bench (12 runs)                   PASS, 16 of 16   PASS, 16 of 16
@@ -70,6 +72,8 @@ mutant 106                        caught by        caught by
 ``visit_cycles``                  7                7
 ``flit_to_il_cycles``             10               10
 ``bench_cycles``                  29,059           29,598
+gatesim (top-gatesim,             PASS, 24 of 24   PASS, 24 of 24
+top900-gatesim)
 ================================= ================ ================
 
 Not covered at both clocks: ``lane_ctrl.sv:87`` and ``:88`` (the case's
@@ -130,7 +134,10 @@ the rounds ends in their own message, for example ``lane 0 slot 0: group
 5c00 stops 2000 cycles after the last flit of its leaves``. The others are
 caught before the rounds, by ``no progress for 5000 cycles``. The weak bench
 at 1,111 ps misses six of the eight, which is the gap that let mutant 106
-survive.
+survive. The judgement of the weak bench was seen to fail once: in a first
+version of the probe the weak copy still required the rounds' ``req_ready``
+patterns, every weak run failed on them, and the probe ended in ``FAIL
+mutant_probe: expected some edit missed; missed: none``.
 
 Request port checks
 -------------------
@@ -174,7 +181,7 @@ waits for it``. The workload run with ``+ready_percent=100`` fails with
 ``the run never made the req_ready pattern single``, so a missing pattern
 fails its run.
 
-The counts of top-function (1,250 ps) and of top900-function (1,111 ps),
+The counts of top-bench (1,250 ps) and of top900-bench (1,111 ps),
 each ``release``/``single``/``full``/``toggle``/``burst``/``held``/``hold``,
 with the longest hold in cycles and the requests that the scoreboard
 matched in order:
