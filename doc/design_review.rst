@@ -157,7 +157,7 @@ the checks and sign-off runs of *make signoff of release 1.1 at commit
 cce7ac9*, except R4-2. That row rests on the sign-off's own power and drop
 of the same lane under the corrected lane limits (*Lane power and static
 drop from the sign-off*). The rows R5-1 to R5-10 rest on the checks and
-sign-off runs of *make signoff of release 1.4 at commit RELEASE14* at both
+sign-off runs of *make signoff of release 1.4 at commit 5ed3f9a* at both
 grades, and on the bench runs of *Request port testbench of release 1.4*.
 
 ======= ================================================================== ================================================ ==========
@@ -230,21 +230,21 @@ R4-10   Text fixed: 35.2 um in all, 17.6 um at each end.                   top f
 R4-11   The plan cites the lane's sign-off limits for the goal.            lane sign-off goals                              closed
 R4-12   Text fixed: the lanes face the east edge across the 9 um strip.    top floorplan check (lane column 10.08 um from   closed
                                                                            the east edge)
-R5-1    No allotment over the four leaves kept every leaf 0.5 ps inside    ECO clock check on the placed database at SS and closed
-        5 ps, so the new flops take one new leaf buffer under the leaves'  FF (existing flops 2.52 / 2.67 ps at most, 800
+R5-1    No allotment over the four leaves kept every leaf 0.5 ps inside 5  ECO clock check on the placed database at SS and closed
+        ps, so the new flops take one new leaf buffer under the leaves'    FF (existing flops 2.52 / 2.67 ps at most, 800
         parent, beside its sibling; the moved pulse registers take a leaf  MHz / grade); sign-off clocks
         near their new place (plan, *Release 1.4 change*).
 R5-2    Both pulse registers move into the request region; ``req_ready``   request cone check (36 endpoints, farthest 37.1  closed
         reaches 36 registers, all in the port.                             / 36.2 um); sign-off slack
-R5-3    The ECO runs on each grade's base alone; each revision is made     revision sign-off frozen and own disturbance      closed
+R5-3    The ECO runs on each grade's base alone; each revision is made     revision sign-off frozen and own disturbance     closed
         from the new base by the unchanged revision script.                check at both grades
-R5-4    Plan corrected: the patch adds 173 cells.                          plan, *Release 1.4 change*                      closed
+R5-4    Plan corrected: the patch adds 173 cells.                          plan, *Release 1.4 change*                       closed
 R5-5    The new flops take two new scan-enable buffers.                    sign-off electrical                              closed
-R5-6    The new flops join the chains that hold the output register so    scan shift of the final netlists (chain lengths  closed
+R5-6    The new flops join the chains that hold the output register, so    scan shift of the final netlists (chain lengths  closed
         that those chains end within one flop of each other.               in the integration notes)
 R5-7    The revision clocks check names flops present in one database      revision clocks check and its one-sided case;    closed
         alone; the ECO clock check declares the skid register's flops new  ECO clock check (33 new flops named); sign-off
-        and the pulse registers moved.                                     frozen (new flops listed)
+        and the pulse registers moved.                                     frozen
 R5-8    The scan shift is simulated on the ECO's final netlists.           scan shift of the final netlists                 closed
 R5-9    A scoreboard of the requests in the order formed.                  bench; its deliberate swap fails                 closed
 R5-10   The interface document follows the RTL (*Response port*, *Request  interface                                        closed

@@ -373,3 +373,26 @@ commit 43bc853* its four configurations gave SIGNOFF PASS, its own checks
 passed, and both manifests read ``PASS tree: clean checkout of commit
 43bc853``. Its views are for integration as the release's are, with the
 differences above.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's routed tops, at both grades and in both
+revisions, with a skid register added to the request port by an ECO
+(implementation plan, *Release 1.4 change*). For chip integration:
+
+* The outline, macro places, pins and the lanes are release 1.3's. The
+  sign-off's ``frozen`` check compares each ECO'd base top with release
+  1.3's routed top and keeps its ports, pins, pin order, outline, clock
+  tree and placement, except for the skid register's flops, their leaf
+  buffer, the two moved pulse registers and the cells that the patch
+  removes.
+* The request port keeps its valid/ready protocol. It may form one more
+  request after ``req_ready`` falls and hold it behind the presented one,
+  and ``req_ready`` now reaches only the port's own registers (*Rockrose-WFE
+  tile: interface*, section *Request port*). Its input budget of 600 ps is
+  unchanged.
+* The top's scan chains 1 to 3 are longer by the skid register's 33 flops
+  (section *Scan*).
+* ``make handoff`` writes the views of both revisions from the ECO'd tops,
+  as above.

@@ -80,4 +80,6 @@ make signoff 1.2, rev.    top   sign-off      +194.7   0        +9.2      --    
 1.3 run, 800 MHz          lane  sign-off      +89.7    0        +5.8      --                0   3,069      *make signoff of release 1.3 at commit 43bc853*
 1.3 run, 800 MHz          top   sign-off      +194.7   0        +9.2      --                0   2,809      *make signoff of release 1.3 at commit 43bc853*
 1.3 run, 800 MHz          rev.  sign-off      +194.7   0        +9.2      --                0   2,809      *make signoff of release 1.3 at commit 43bc853*
+skid ECO, 800 MHz         top   GDS           +186.6   0        +10.4     --                0   2,843      *Skid-slice ECO of release 1.4*
+skid ECO, 900 MHz         top   GDS           +146.3   0        +10.8     --                0   2,807      *Skid-slice ECO of release 1.4*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================

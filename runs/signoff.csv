@@ -14,7 +14,7 @@ wfe_lane,setup_slack_ns,0.089703
 wfe_lane,synth_cells,15349
 wfe_lane,timed_endpoints,18838
 wfe_lane,wire_length_um,135681
-wfe_lane_900,bench_cycles,29481
+wfe_lane_900,bench_cycles,29598
 wfe_lane_900,bench_flit_to_il_cycles,10
 wfe_lane_900,bench_visit_cycles,7
 wfe_lane_900,cell_area_um2,3186.14
@@ -24,12 +24,12 @@ wfe_lane_900,excepted_endpoints,0
 wfe_lane_900,exceptions,2
 wfe_lane_900,hold_slack_ns,0.007209
 wfe_lane_900,period_ns,1.111
-wfe_lane_900,power_mw,27.2801
+wfe_lane_900,power_mw,27.1942
 wfe_lane_900,setup_slack_ns,0.043849
 wfe_lane_900,synth_cells,16120
 wfe_lane_900,timed_endpoints,18838
 wfe_lane_900,wire_length_um,134778
-wfe_lane_900_eco,bench_cycles,29481
+wfe_lane_900_eco,bench_cycles,29598
 wfe_lane_900_eco,bench_flit_to_il_cycles,10
 wfe_lane_900_eco,bench_visit_cycles,7
 wfe_lane_900_eco,cell_area_um2,3186.14
@@ -39,7 +39,7 @@ wfe_lane_900_eco,excepted_endpoints,0
 wfe_lane_900_eco,exceptions,2
 wfe_lane_900_eco,hold_slack_ns,0.007209
 wfe_lane_900_eco,period_ns,1.111
-wfe_lane_900_eco,power_mw,27.2801
+wfe_lane_900_eco,power_mw,27.1942
 wfe_lane_900_eco,setup_slack_ns,0.043849
 wfe_lane_900_eco,synth_cells,16120
 wfe_lane_900_eco,timed_endpoints,18838
@@ -86,7 +86,7 @@ wfe_top_900,exceptions,9
 wfe_top_900,hold_slack_ns,0.007315
 wfe_top_900,max_delays_ns,1.111
 wfe_top_900,period_ns,1.111
-wfe_top_900,power_mw,159.919
+wfe_top_900,power_mw,159.575
 wfe_top_900,setup_slack_ns,0.154472
 wfe_top_900,synth_cells,12694
 wfe_top_900,timed_endpoints,19200
@@ -102,7 +102,7 @@ wfe_top_900_eco,exceptions,9
 wfe_top_900_eco,hold_slack_ns,0.007315
 wfe_top_900_eco,max_delays_ns,1.111
 wfe_top_900_eco,period_ns,1.111
-wfe_top_900_eco,power_mw,159.918
+wfe_top_900_eco,power_mw,159.575
 wfe_top_900_eco,setup_slack_ns,0.144285
 wfe_top_900_eco,synth_cells,12694
 wfe_top_900_eco,timed_endpoints,19200

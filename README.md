@@ -8,39 +8,54 @@ interaction lists to four force pipelines. Four hardened walk lanes
 macros) sit under a shared top (`wfe_top`: response unpacker, 8-entry miss
 table, 1,024-node four-way cache in five 256x128 macros, crossbar, request
 port and APB registers). It is built in ASAP7 at 800 MHz, and as a 900 MHz
-grade of the same design.
+grade of the same design. From release 1.4 the request port holds a skid
+register behind its output register, added as an ECO on release 1.3's
+routed tops.
 
 <img src="runs/wfe_top_layout.png" alt="wfe_top routed, the four lanes on the east side" width="200">
 <img src="runs/wfe_lane_layout.png" alt="wfe_lane routed, the two node buffer banks at the west edge" width="360">
 
-The 900 MHz grade (the clean run of release 1.3 on commit 43bc853):
+The 900 MHz grade (the clean run of release 1.4 on commit 5ed3f9a):
 
 <img src="runs/wfe_top_900_layout.png" alt="wfe_top of the 900 MHz grade, routed" width="200">
 <img src="runs/wfe_lane_900_layout.png" alt="wfe_lane of the 900 MHz grade, routed" width="360">
 
-**Status.** Release 1.3 (commit 43bc853) is the signed-off release: release
-1.2's design plus a 900 MHz grade of the same tile (1,111 ps at SS, 0.63 V,
-100 C, hold at FF) from the same RTL, outlines, macro places and pins in
-both revisions. On a clean checkout of commit 43bc853, each with an empty
-build folder, one `make signoff-900` and then one `make signoff` ran, one
-whole sign-off at a time (*make signoff of release 1.3 at commit 43bc853*):
+**Status.** Release 1.4 (commit 5ed3f9a) is release 1.3's layouts with the
+request port's skid-slice ECO. On a clean checkout of commit 5ed3f9a with
+an empty build folder, one `make signoff-900` gave SIGNOFF PASS at all four
+of the grade's configurations (`wfe_lane_900`, `wfe_top_900`,
+`wfe_lane_900_eco`, `wfe_top_900_eco`), and every own check of both
+revisions passed (142.5 minutes, *make signoff of release 1.4 at commit
+5ed3f9a*), so the grade is signed off in release 1.4. The 800 MHz `make signoff` of the same commit is still running; until its verdicts are recorded, release 1.4 is not signed off at 800 MHz.
 
-* the grade gave SIGNOFF PASS at all four of its configurations
-  (`wfe_lane_900`, `wfe_top_900`, `wfe_lane_900_eco`, `wfe_top_900_eco`),
-  and every own check of both revisions passed (78.9 minutes);
-* release 1.2's design at 800 MHz gave SIGNOFF PASS at all four of its
-  configurations, passed every own check, and wrote its figures and
-  pictures again exactly (81.2 minutes).
+Release 1.4 is release 1.3's routed tops at both grades with the request
+port's skid slice, made as an ECO and not by a new implementation
+(implementation plan, *Release 1.4 change*; *Skid-slice ECO of release
+1.4*). The lanes do not change. `req_ready` now ends at the request port's
+36 registers, the farthest 37.1 um from its pin (36.2 um in the grade),
+where release 1.3's reached 102 endpoints up to 180.0 um away into the miss
+table. Its worst setup slack in the project's timing of the final tops goes
+from +224.3 to +305.5 ps at 800 MHz and from +146.4 to +163.3 ps in the
+grade. The ECO adds 282 cells at 800 MHz and 308 in the grade, removes 6
+and 8, resizes 1 and 2 and moves the two pulse registers: 1.2% and 1.3% of
+the tops' instances, against 3%. No existing flop's clock arrival moves by
+more than 3.5 ps at SS or FF, except the two moved pulse registers in the
+grade (see the weaknesses below).
 
-The grade is signed off because all four of its configurations gave
-SIGNOFF PASS and its own checks passed. The pending list is empty.
+The pre-ECO tops are release 1.3's, built by the same flow from release
+1.3's RTL, which the build takes from commit 43bc853 with `git archive` into
+`build/release-1.3/` (`RELEASE_BASE_COMMIT` in `flow/flow.mk`); the tree
+holds only the new RTL, so a clone needs that commit in its history. Release
+1.3 stays buildable from its own commit: `git checkout 43bc853` and
+`make signoff` or `make signoff-900`.
 
-After the release commit, commit 6ae0df5 adds a second bench of the top
-(the locked bench's sources with three more seeds of its contention run),
-since the grade's control mutant 106 survived the design's own bench
-(see the weaknesses below). The sign-off's function checks alone ran on it with
-the release run's builds; the whole sign-off was not run again
-(*900 MHz grade*, Mutants).
+Release 1.3 (commit 43bc853) was signed off at 800 MHz and 900 MHz in both
+revisions, on a clean checkout each, with one `make signoff-900` (78.9
+minutes) and one `make signoff` (81.2 minutes) (*make signoff of release 1.3
+at commit 43bc853*). Its grade's control mutant 106 survived the design's
+own bench at 1,111 ps, and commit 6ae0df5 added a second bench for it;
+release 1.4's bench catches it at both clocks by itself, and the second
+bench is retired (*Request port testbench of release 1.4*).
 
 Release 1.3 changes only how the flow is set up: the constraints take the
 core period from the file that sources them, a grade adds a layer of
@@ -77,12 +92,13 @@ The tools and the steps that each runs are in `tools/README.rst`.
 
 ## Targets and results
 
-The 800 MHz figures come from *make signoff of release 1.2 at commit
-acdb07c*, which the 800 MHz run of release 1.3 reproduced (*make signoff
-of release 1.3 at commit 43bc853*), unless the row says otherwise. The last
-column before the runs gives the 900 MHz grade's figures at 1,111 ps, as
-lane / top / revised top / tile, from the grade's clean run in the same
-record, unless the row names flow timing (*900 MHz grade*). *Sign-off* is the whole `signoff run` of that level,
+The 800 MHz figures of the lane come from *make signoff of release 1.2 at
+commit acdb07c*, which the 800 MHz run of release 1.3 reproduced (*make
+signoff of release 1.3 at commit 43bc853*); those of the top and tile
+come from release 1.3's run, except the rows marked release 1.4, until the 800 MHz run of release 1.4 is recorded. The last column before the runs gives the 900 MHz grade's figures
+at 1,111 ps, as lane / top / revised top / tile, from the grade's clean run
+of release 1.4 (*make signoff of release 1.4 at commit 5ed3f9a*), unless
+the row names flow timing (*900 MHz grade*). *Sign-off* is the whole `signoff run` of that level,
 and its figures are in `runs/signoff.csv`. *Checks* are the project's own
 (`checks/`), on the placed databases unless the row says otherwise. SRAM
 paths rest on the kit's typical-only SRAM views, and power and IR drop on
@@ -90,19 +106,19 @@ the specification's macro powers, so those figures are estimates.
 
 | target (specification) | limit | lane | top, base | top, revision | tile, base / revision | 900 MHz grade: lane / top / revision / tile | run |
 |---|---|---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1,250 ps, setup slack >= 0 | +89.7 ps | +194.7 ps | +194.7 ps | +80.4 / +80.4 ps flat | 1,111 ps: +43.8 / +150.8 / +142.4 ps; +36.7 ps flat | sign-off; flat timing |
-| hold at FF (and SS, TT) | slack >= 0 | +5.8 ps | +9.2 ps | +9.2 ps | +8.6 / +8.6 ps flat | +7.2 / +6.9 / +6.9 ps; +9.0 ps flat | sign-off; flat timing |
-| scan shift mode at 100 MHz, setup | slack >= 0 | +5,425 ps | +447.3 ps | +447.3 ps | +438.8 / +438.8 ps flat | +5,425 / +321.9 / +321.9 ps; +317.3 ps flat | sign-off; flat timing |
-| response in (revision 680 ps) | slack >= 0 |  | +460.5 ps at 500 ps | +280.5 ps at 680 ps |  | revision +142.4 ps at 680 ps (sign-off, its worst path); +323.9 ps at 500 ps, +143.7 ps at 680 ps (flow timing) | flow timing of release 1.1 (*Revision on release 1.1's base*); sign-off slack in 1.2 |
+| core clock at SS, 0.63 V, 100 C | 1,250 ps, setup slack >= 0 | +89.7 ps | +194.7 ps | +194.7 ps | +80.4 / +80.4 ps flat | 1,111 ps: +43.8 / +154.5 / +144.3 ps; +36.7 ps flat | sign-off; flat timing |
+| hold at FF (and SS, TT) | slack >= 0 | +5.8 ps | +9.2 ps | +9.2 ps | +8.6 / +8.6 ps flat | +7.2 / +7.3 / +7.3 ps; +9.0 ps flat | sign-off; flat timing |
+| scan shift mode at 100 MHz, setup | slack >= 0 | +5,425 ps | +447.3 ps | +447.3 ps | +438.8 / +438.8 ps flat | +5,425 / +321.9 / +321.9 ps; +317.2 ps flat | sign-off; flat timing |
+| response in (revision 680 ps) | slack >= 0 |  | +460.5 ps at 500 ps | +280.5 ps at 680 ps |  | revision +144.3 ps at 680 ps (sign-off, its worst path); +323.9 ps at 500 ps, +143.7 ps at 680 ps (flow timing) | flow timing of release 1.1 (*Revision on release 1.1's base*); sign-off slack in 1.2 |
 | interaction lists out (revision 625 ps) | slack >= 0 | 685 ps budget from the start | +485.8 ps at 500 ps | +360.8 ps at 625 ps |  | +348.8 ps at 500 ps, +223.7 ps at 625 ps (flow timing) | flow timing of release 1.1; sign-off slack in 1.2 |
 | request pins | west third of the south edge (revision) |  | west edge, M4 | 66 on M5, x 8.1 to 33.0 um of 68.8 um; port buffers 1.3 to 1.5 um from their pins |  | x 8.1 to 33.0 um, as release 1.2; port buffers 1.3 to 1.5 um from their pins (base: 2.7 um mean, 6.0 um at most) | checks (revision pins); *Request port buffers beside their pins* |
-| clock arrivals of the revision | within 5 ps of the base | 0.00 ps |  | 0.27 ps (slow), 0.17 ps (fast) |  | 0.00 / 0.24 ps (slow), 0.16 ps (fast) | checks (revision clocks) |
-| instances changed by the revision | 3% of each level | 0 of 18,836 |  | 66 moved of 24,914 (0.26%), clock tree unchanged |  | 0 / 66 moved of 24,769 (0.27%), clock tree unchanged | checks (revision disturbance) |
+| clock arrivals of the revision | within 5 ps of the base | 0.00 ps |  | 0.27 ps (slow), 0.17 ps (fast) |  | 0.00 / 0.29 ps (slow), 0.17 ps (fast), against the ECO'd base | checks (revision clocks) |
+| instances changed by the revision | 3% of each level | 0 of 18,836 |  | 66 moved of 24,914 (0.26%), clock tree unchanged |  | 0 / 66 moved of 25,069 (0.26%), clock tree unchanged | checks (revision disturbance) |
 | uncertainty, port budgets, 5% derates | as locked | applied | applied | applied, revised budgets judged |  | applied, crossings bounded by 1,111 ps | sign-off sdc, constrained |
-| clock skew | 100 ps | 26.2 ps | 33.3 ps | 33.3 ps | 59.9 ps flat, both | 18.6 / 27.3 / 27.3 ps; 29.1 ps flat | sign-off; flat timing |
-| clock insertion delay | 595 ps | 173 ps | 318 ps | 318 ps | 358 ps flat (late), both | 176 / 293 / 293 ps; 333 ps flat | sign-off; flat timing |
+| clock skew | 100 ps | 26.2 ps | 33.3 ps | 33.3 ps | 59.9 ps flat, both | 18.6 / 28.9 / 28.7 ps (flat not read again for release 1.4) | sign-off; flat timing |
+| clock insertion delay | 595 ps | 173 ps | 318 ps | 318 ps | 358 ps flat (late), both | 176 / 293 / 293 ps (flat not read again) | sign-off; flat timing |
 | static IR drop per rail | 3% (1.5% a level) | 0.49% (VDD), 0.45% (VSS) | 0.77% (VDD), 0.48% (VSS) | same | lane and top add to 1.26% | 0.47%, 0.59% lane; 0.87%, 0.54% top and revised top | sign-off ir |
-| power (workload, TT) |  | 24.22 mW | 142.1 mW (lanes at their own 24.22 mW) | same |  | 27.28 / 159.9 mW (macros at 9/8 of their 800 MHz powers) | sign-off power |
+| power (workload, TT) |  | 24.22 mW | 142.1 mW (lanes at their own 24.22 mW) | same |  | 27.19 / 159.6 mW (macros at 9/8 of their 800 MHz powers) | sign-off power |
 | SLVT share of cells | 35% | 2.9% | 0.1% |  | 2.3% | 5.0% / 4.9% / - / 5.0% | checks (placed) |
 | lane visit loop (8 units) | 7 cycles | 7 |  |  |  | 7 | testbench workload |
 | response flit to interaction-list entry | 12 cycles |  |  |  | 10 | 10 | testbench workload |
@@ -111,12 +127,16 @@ the specification's macro powers, so those figures are estimates.
 | lane outline | 2:1, wider E-W | 1.995:1 (127.12 x 63.72 um) |  |  |  | 127.12 x 63.72 um, pins as release 1.2 | checks |
 | lane starting utilization | 53% | 53.0% |  |  |  | 53.8% | checks |
 | lane die area (goal at RTL freeze) | at most 8,300 um2 | 8,099.8 um2 |  |  |  | 8,100.1 um2 | sign-off goals |
-| cells (estimate) | lane 26,000, top 15,000, tile 119,000 | 15,340 | 12,476 | 12,476 | 73,836 synthesized | 16,111 / 12,518 / 12,518; 76,962 synthesized | sign-off size, levels |
+| cells (estimate) | lane 26,000, top 15,000, tile 119,000 | 15,340 | 12,476 | 12,476 | 73,836 synthesized | 16,111 / 12,689 / 12,689; 77,133 synthesized | sign-off size, levels |
 | SRAM macros | 17 | 4 | 5 | 5 | 21 (node buffer in two banks) | 4 / 5 / 5; 21 | sign-off macros |
 | routing layers | lane M1-M6, top M1-M7 | M6 | M7 | M7 |  | M6 / M7 / M7 | sign-off routing; checks |
 | DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |  | 0, pass, 0 at all three | sign-off drc, lvs, routing |
 | coverage (lines, branches) | 90% | 99.4%, 98.9% | 99.7%, 99.5% | 99.7%, 99.5% |  | 99.4%, 98.9% / 99.7%, 99.5% / same | sign-off coverage |
-| mutants (all, control) | 26 of 30, 14 of 20 | 28, 20 | 29, 20 | 29, 20 |  | 28, 20 / 29, 19 / 29, 19 by the design's own bench (control mutant 106 survives); 29, 20 at both tops with the second bench of commit 6ae0df5 | sign-off mutants |
+| mutants (all, control) | 26 of 30, 14 of 20 | 28, 20 | 29, 20 | 29, 20 |  | 28, 20 / 29, 20 / 29, 20 by the design's own bench (control mutant 106 caught at both clocks) | sign-off mutants |
+| `req_ready` cone (release 1.4) | ends in the request port |  | 36 registers, farthest 37.1 um (release 1.3: 102, 180.0 um) | 36, 41.5 um |  | top 36, 36.2 um; revision 40.6 um | checks (request cone) |
+| `req_ready` setup slack at SS (release 1.4) | slack >= 0 |  | +305.5 ps (release 1.3: +224.3 ps) |  |  | +163.3 ps (release 1.3: +146.4 ps) | request report (`make skid-request-report`) |
+| instances changed by the ECO | 3% of the top |  | 291 of 24,914 (1.17%): 282 added, 6 removed, 1 resized, 2 moved; 396 nets rerouted |  |  | 320 of 24,769 (1.29%): 308, 8, 2, 2; 467 nets rerouted | sign-off frozen |
+| clock arrivals of existing flops after the ECO | within 5 ps of release 1.3 |  | 2.52 ps placed, 3.50 ps final |  |  | 2.67 ps placed, 2.51 ps final; the two moved pulse registers up to 14.95 ps | checks (ECO clocks) |
 
 The tile has 21 macros against the specification's estimate of 17, because
 each lane holds its node buffer in two `fakeram_256x64` banks: one 84 um
@@ -125,6 +145,25 @@ turned R90 failed at its pin face (*Lane floorplan with the node buffer in
 two banks*).
 
 ## Closed and open
+
+Closed in release 1.4: the lock copied (limits unchanged, the testbench no
+longer locked); the request port's skid register in the RTL and as one
+netlist patch on release 1.3's synthesized netlist and routed database at
+both grades, proven equivalent to the new RTL (`make skid-equivalence`);
+the ECO as scripted stages on release 1.3's routed base tops, one script
+for both grades, with the revisions made from the new bases by the
+unchanged revision script; the new cells in the request region west of
+lane 3's, the pulse registers beside the output register, a new leaf
+buffer for the new flops, new scan-enable buffers, the new flops balanced
+over the output register's chains; the project's request cone check
+(fails on release 1.3) and ECO clock check, and the revision clocks check
+naming one-sided flops; the bench's `req_ready` patterns, hold assertion
+and request scoreboard, and control mutant 106 caught by the design's own
+bench at both clocks; the interface document's back-pressure behaviour and
+when an entry counts as asked; the plan's *Release 1.4 change* and review
+findings R5-1 to R5-10; one clean `make signoff-900` with all four configurations at SIGNOFF PASS.
+
+Open after release 1.4: the 800 MHz clean run of release 1.4, still running; nothing on the pending list.
 
 Closed in release 1.3: the grade's limits copied from the lock; the plan's
 grade section with what each budget leaves at 1,111 ps and the plan by path
@@ -144,8 +183,7 @@ release 1.2's `make signoff` at SIGNOFF PASS at all four of its own on the
 same commit (*make signoff of release 1.3 at commit 43bc853*, *900 MHz
 grade*).
 
-Open after release 1.3: nothing on the pending list. CI checks the release
-at 800 MHz alone; the grade is checked by its own `make signoff-900`.
+Open after release 1.3: nothing on the pending list.
 
 Closed in release 1.2: the lane's power and static drop judged by the
 sign-off (24.22 mW; 0.49% and 0.45% of 1.5%), with the own stand-in drop
@@ -163,8 +201,17 @@ Open after release 1.2: nothing on the pending list.
 
 Weaknesses that stand, with their reasons in the records:
 
-* Three mutants survive the benches; no port shows them (testbench notes,
-  *Mutants that survive*).
+* The two pulse registers that the ECO moves into the request region keep
+  their arrivals within 2.1 ps at 800 MHz, but in the grade no leaf near
+  their new place arrives within 5 ps of their old northern leaves: they
+  move by up to 14.95 ps at SS on the placed database (the project's ECO
+  clock check, which lists them and holds every other flop to 5 ps). Their
+  paths are all timed and repaired anew (*Skid-slice ECO of release 1.4*).
+* The request low word, `req_data[31:0]`, keeps 32 flops that always hold
+  zero, since the ECO reuses release 1.3's netlist; a new implementation
+  could drop them.
+* Mutants that survive the benches are listed with their reasons in the
+  testbench notes (*Mutants that survive*).
 * The sign-off's DRC deck runs on sampled windows, and ASAP7 has no LVS
   deck, so LVS traces metal to the cells' pins.
 * The lane's rtl proof leaves 136 compare points (sums in the test units) to
@@ -182,18 +229,6 @@ Weaknesses that stand, with their reasons in the records:
   to 15 ps, at the cost of 1,131 hold buffers, and the grade's top +6.9 ps
   after a repair to 10 ps. The causes of the loss are the release's
   (*900 MHz grade*, Hold margin).
-* In the grade's release run, control mutant 106 (one bit of the held
-  table's release in `top_cache.sv`) survived the design's own bench, which
-  caught it at 1.25 ns: at 1.111 ns its one contention run (seed 1) holds
-  and releases only slots 5 and 7 of the held table. The bench is locked and
-  holds the twelve runs that the sign-off allows, so commit 6ae0df5 adds a
-  second bench of the same sources with seeds 2, 4 and 5 of that run, which
-  together catch the project's own edit of each slot at both clocks
-  (testbench notes, *Mutants that survive*). The sign-off counts an extra
-  bench for its coverage and mutant checks, but not at a release, where the
-  design's own bench alone binds and the mutant still survives. With the
-  second bench the sign-off's mutant check catches it at the grade's top
-  and revised top (20 of 20 control mutants).
 * The top's request registers' region overlaps lane 3's register region at
   x 57.1 to 69.1 um, y 18.8 to 25.1 um. A cell of either group left there
   fails the sign-off's placement check, as one did on a trial top of the
@@ -209,11 +244,15 @@ Weaknesses that stand, with their reasons in the records:
   3 ps of it comes from the flow and the sign-off counting the port budgets
   from different registers (*Lane hold margin from global route to
   sign-off*). The flow was not changed for it.
-* `req_ready` is not registered at its pin; it meets its 600 ps budget with
-  224 ps to spare.
-* In the base the request port buffers stand about 30 um from their west-edge
-  pins, kept out of the request registers' region as the revision's were
-  (*Request port buffers beside their pins*). The base is frozen.
+* `req_ready` is not registered at its pin. Since release 1.4 it reaches
+  only the request port's 36 registers, the farthest 37.1 um from its pin,
+  and keeps +305.5 ps at 800 MHz and +163.3 ps in the grade at SS in the
+  project's timing (release 1.3: 102 endpoints up to 180 um away, +224.3
+  and +146.4 ps).
+* In the 800 MHz base the request port buffers stand about 30 um from their
+  west-edge pins, kept out of the request registers' region as the
+  revision's were (*Request port buffers beside their pins*). Release 1.4
+  keeps release 1.3's routed base, so they stay there.
 * The hand-off SPEF of each corner is a copy of one extraction, since the
   kit has one set of extraction rules here.
 * The cell counts lie below the specification's estimates. No function was
@@ -226,15 +265,26 @@ model's self-check and the generated cases; the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels; the lane through
 placement and its equivalence with the RTL; the top through placement; the
 early sign-off on both placed designs; and the project's own checks of the
-placed designs. `make model` runs the protocol models (outside CI). CI
-checks the release at 800 MHz alone: the 900 MHz grade is checked by its
-own `make signoff-900` target alone.
+placed designs. Of the ECO, CI runs what needs no routed base
+(`make skid-ci`): the patch on release 1.3's synthesized top, its
+equivalence proof with the new RTL, the request cone check on the patched
+netlist (its placed and final parts are reported as not checked there),
+the cone check failing on release 1.3's netlist, and the patch refusing a
+bad input. The placed checks read release 1.3's placed top, the pre-ECO
+database. The ECO's layout, clock check and scan shift need release 1.3's
+routed top, which takes longer than CI's 20 minutes, so they run in
+`make signoff` alone. `make model` runs the protocol models (outside CI).
+CI checks the release at 800 MHz alone: the 900 MHz grade is checked by
+its own `make signoff-900` target alone.
 
 `make signoff` runs `make signoff-base`, `make signoff-revision` and
 `make records`, and goes on past a failing step, failing at the end. The
-first rebuilds both levels from the RTL to GDS and the lane's views, runs
-the whole sign-off at each level, the own checks, the flat timing of the
-tile and the scan shift of the final netlists. The second makes the
+first rebuilds both levels from the RTL to GDS and the lane's views (the
+top from release 1.3's RTL), makes the ECO'd top from it (`make skid-top`),
+runs the whole sign-off at each level, the own checks, the flat timing of
+the tile, the scan shift of the final netlists, the ECO's proof, clock
+check and request cone, and the request port report before and after the
+ECO (`make skid-request-report`). The second makes the
 revision from the base's routed databases (`make eco`), runs the whole
 sign-off of both levels under the revision's configurations
 (`signoff/wfe_lane_eco.toml`, `signoff/wfe_top_eco.toml`), the revision's
@@ -278,7 +328,7 @@ should be a link to a folder outside the checkout.
 | `tests/cases/` | generated test cases and the faulty inputs of the own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, scan, placement, clock tree, routing and GDS stages |
-| `eco/` | the revision: its constraints, limits and layout stage |
+| `eco/` | the revision: its constraints, limits and layout stage; `eco/skid/`: release 1.4's netlist patch and ECO stage |
 | `grade/` | the 900 MHz grade's settings layer, constraints and design-file writer |
 | `handoff/` | the hand-off views and their port reading |
 | `tools/` | the tool-specific make macros, synthesis script and hooks |
