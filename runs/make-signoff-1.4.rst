@@ -6,10 +6,10 @@ own, ran one command each:
 
 * ``make signoff-900 SIGNOFF_JOBS=14`` (the 900 MHz grade, in
   ``build/900``), from 17:05 to 19:27 UTC on 2026-12-24;
-* ``make signoff SIGNOFF_JOBS=14`` (800 MHz), started at 19:09 UTC, while
-  the first was signing off its revision. Its layout steps overlapped that
-  run; its own sign-off runs began after the first had ended, so one whole
-  sign-off ran at a time.
+* ``make signoff SIGNOFF_JOBS=14`` (800 MHz), from 19:09 to 21:10 UTC,
+  started while the first was signing off its revision. Its layout steps
+  overlapped that run; its own sign-off runs began after the first had
+  ended, so one whole sign-off ran at a time.
 
 Each built release 1.3's top from release 1.3's RTL (taken from commit
 43bc853), the lanes from the RTL, made the ECO'd top (``make skid-top``),
@@ -80,4 +80,45 @@ Every own check passed:
 800 MHz
 -------
 
-Running when this record was first written; its verdicts follow.
+It took 7,296 seconds (121.6 minutes) on the wall clock, from 19:09 to
+21:10 UTC, and ended with exit status 0. Memory in use peaked at 20.8 GB
+over both runs. Verdicts::
+
+    SIGNOFF PASS wfe_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wfe_top: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS wfe_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS wfe_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The worst items at 1,250 ps::
+
+    wfe_lane     setup/func/SS  0.089703 ns, u_group.operand[352]$_DFF_P_/QN to units[7].u_otu.distance[12]$_DFF_P_/D
+    wfe_lane     hold/func/FF   0.005779 ns, fill_data[38] to u_fill.word_data[38]$_DFF_P_/D
+    wfe_top      setup/func/SS  0.19473 ns, u_rsp.flit_valid$_SDFF_PP0_/QN to u_unpack.record_data[15]$_DFF_P_/D
+    wfe_top      hold/func/FF   0.009232 ns, u_csr.counters[229]$_SDFFE_PP0P_/QN to u_cache.pending_slot[0]$_DFF_P_/SI
+    wfe_top      slew/func/SS   0 pins over; worst u_miss.g_entry[7].u_entry_gate.u_icg/SE 0.1674 ns (at most 0.32)
+    wfe_top      ir             0.76929 % (VDD), 0.477 % (VSS) (at most 1.5)
+    wfe_top      mutants        all 29 of 30, control 20 of 20
+    wfe_top      coverage       lines 99.747 %, branches 99.523 %
+
+The ``record`` check passed at all four configurations. ``make records``
+changed the top's power from 142.127 to 141.726 mW, the lane's from 24.219
+to 24.118 mW (the new bench's workload run), and the bench cycles to
+29,059, and drew the top's pictures again.
+
+The ECO (``frozen``): 282 cells added, 6 removed, 1 resized, 2 moved, 396
+nets rerouted. The revision against the new base: 66 cells moved (0.262%
+of 25,190 instances), clock tree unchanged.
+
+Every own check passed, among them: flat timing of the tile at 1,250 ps
+(setup +80.4 ps, hold +8.6 ps at FF, shift setup +438.8 ps); scan shift of
+the final netlists (21,824 flops); request cone (36 endpoints, farthest
+37.1 um; 41.5 um in the revision); ECO clocks (existing flops at most 2.52
+ps at SS and 1.54 ps at FF placed, 3.50 and 2.31 ps final); the ECO's
+equivalence proof; the request report (``req_ready`` +305.5 ps, release
+1.3 +224.3 ps; request outputs +373.4 ps, +379.6 ps); revision clocks
+(0.25 ps at SS, 0.17 ps at FF), disturbance and pins. Both hand-off
+manifests read ``PASS tree: clean checkout of commit
+5ed3f9a80edc0c49f16401c45951f8760b44b1dc``.
+
+Not run again for release 1.4: the flat skew and insertion figures of the
+README's targets table, which are release 1.3's.

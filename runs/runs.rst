@@ -82,4 +82,10 @@ make signoff 1.2, rev.    top   sign-off      +194.7   0        +9.2      --    
 1.3 run, 800 MHz          rev.  sign-off      +194.7   0        +9.2      --                0   2,809      *make signoff of release 1.3 at commit 43bc853*
 skid ECO, 800 MHz         top   GDS           +186.6   0        +10.4     --                0   2,843      *Skid-slice ECO of release 1.4*
 skid ECO, 900 MHz         top   GDS           +146.3   0        +10.8     --                0   2,807      *Skid-slice ECO of release 1.4*
+1.4 run, 900 MHz          lane  sign-off      +43.8    0        +7.2      --                0   3,186      *make signoff of release 1.4 at commit 5ed3f9a*
+1.4 run, 900 MHz          top   sign-off      +154.5   0        +7.3      --                0   2,807      *make signoff of release 1.4 at commit 5ed3f9a*
+1.4 run, 900 MHz          rev.  sign-off      +144.3   0        +7.3      --                0   2,807      *make signoff of release 1.4 at commit 5ed3f9a*
+1.4 run, 800 MHz          lane  sign-off      +89.7    0        +5.8      --                0   3,069      *make signoff of release 1.4 at commit 5ed3f9a*
+1.4 run, 800 MHz          top   sign-off      +194.7   0        +9.2      --                0   2,843      *make signoff of release 1.4 at commit 5ed3f9a*
+1.4 run, 800 MHz          rev.  sign-off      +194.7   0        +9.2      --                0   2,843      *make signoff of release 1.4 at commit 5ed3f9a*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================

@@ -1,5 +1,5 @@
 name,figure,value
-wfe_lane,bench_cycles,28651
+wfe_lane,bench_cycles,29059
 wfe_lane,bench_flit_to_il_cycles,10
 wfe_lane,bench_visit_cycles,7
 wfe_lane,cell_area_um2,3068.61
@@ -9,7 +9,7 @@ wfe_lane,excepted_endpoints,0
 wfe_lane,exceptions,2
 wfe_lane,hold_slack_ns,0.005779
 wfe_lane,period_ns,1.25
-wfe_lane,power_mw,24.2187
+wfe_lane,power_mw,24.1185
 wfe_lane,setup_slack_ns,0.089703
 wfe_lane,synth_cells,15349
 wfe_lane,timed_endpoints,18838
@@ -44,7 +44,7 @@ wfe_lane_900_eco,setup_slack_ns,0.043849
 wfe_lane_900_eco,synth_cells,16120
 wfe_lane_900_eco,timed_endpoints,18838
 wfe_lane_900_eco,wire_length_um,134778
-wfe_lane_eco,bench_cycles,28651
+wfe_lane_eco,bench_cycles,29059
 wfe_lane_eco,bench_flit_to_il_cycles,10
 wfe_lane_eco,bench_visit_cycles,7
 wfe_lane_eco,cell_area_um2,3068.61
@@ -54,7 +54,7 @@ wfe_lane_eco,excepted_endpoints,0
 wfe_lane_eco,exceptions,2
 wfe_lane_eco,hold_slack_ns,0.005779
 wfe_lane_eco,period_ns,1.25
-wfe_lane_eco,power_mw,24.2187
+wfe_lane_eco,power_mw,24.1185
 wfe_lane_eco,setup_slack_ns,0.089703
 wfe_lane_eco,synth_cells,15349
 wfe_lane_eco,timed_endpoints,18838
@@ -70,7 +70,7 @@ wfe_top,exceptions,9
 wfe_top,hold_slack_ns,0.009232
 wfe_top,max_delays_ns,1.25
 wfe_top,period_ns,1.25
-wfe_top,power_mw,142.127
+wfe_top,power_mw,141.726
 wfe_top,setup_slack_ns,0.194726
 wfe_top,synth_cells,12652
 wfe_top,timed_endpoints,19200
@@ -118,7 +118,7 @@ wfe_top_eco,exceptions,9
 wfe_top_eco,hold_slack_ns,0.009232
 wfe_top_eco,max_delays_ns,1.25
 wfe_top_eco,period_ns,1.25
-wfe_top_eco,power_mw,142.127
+wfe_top_eco,power_mw,141.726
 wfe_top_eco,setup_slack_ns,0.194726
 wfe_top_eco,synth_cells,12652
 wfe_top_eco,timed_endpoints,19200

@@ -10,7 +10,8 @@ database, the stage ``eco/skid/skid.tcl`` (``8_3_repair``, which also writes
 the placed database ``8_2_place``), then the base flow's detailed routing,
 fill and final stages. The figures below come from the runs of 24 December
 on the release's tree, with 8 threads, unless a line names the clean run
-(*make signoff of release 1.4 at commit 5ed3f9a*), which reproduced them.
+(*make signoff of release 1.4 at commit 5ed3f9a*), which reproduced them;
+the power rows are the clean run's, which took the new bench's activity.
 
 Clock allotment
 ---------------
@@ -125,7 +126,7 @@ scan chains 1 to 3 (flops)          1,258 / 1,258 /      1,269 / 1,268 /      1,
                                     1,256                1,268                1,256                1,256
 logic cells (sign-off)              12,476               12,647               12,518               12,689
 placed cells (sign-off)             17,905               18,181               17,760               18,060
-power, workload at TT (sign-off)    142.06 mW            142.13 mW            159.89 mW            159.58 mW
+power, workload at TT (sign-off)    142.06 mW            141.73 mW            159.89 mW            159.58 mW
 =================================== ==================== ==================== ==================== ====================
 
 The revisions, made from each new base by the unchanged revision script,

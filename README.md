@@ -25,8 +25,13 @@ request port's skid-slice ECO. On a clean checkout of commit 5ed3f9a with
 an empty build folder, one `make signoff-900` gave SIGNOFF PASS at all four
 of the grade's configurations (`wfe_lane_900`, `wfe_top_900`,
 `wfe_lane_900_eco`, `wfe_top_900_eco`), and every own check of both
-revisions passed (142.5 minutes, *make signoff of release 1.4 at commit
-5ed3f9a*), so the grade is signed off in release 1.4. The 800 MHz `make signoff` of the same commit is still running; until its verdicts are recorded, release 1.4 is not signed off at 800 MHz.
+revisions passed (142.5 minutes), and one `make signoff` at 800 MHz gave
+SIGNOFF PASS at all four of its configurations (`wfe_lane`, `wfe_top`,
+`wfe_lane_eco`, `wfe_top_eco`) with every own check passing (121.6
+minutes), one whole sign-off at a time (*make signoff of release 1.4 at
+commit 5ed3f9a*). Release 1.4 is therefore signed off at both grades. The
+pending list is empty. Commits after 5ed3f9a change documents, records and
+the bench probe target alone.
 
 Release 1.4 is release 1.3's routed tops at both grades with the request
 port's skid slice, made as an ECO and not by a new implementation
@@ -95,7 +100,7 @@ The tools and the steps that each runs are in `tools/README.rst`.
 The 800 MHz figures of the lane come from *make signoff of release 1.2 at
 commit acdb07c*, which the 800 MHz run of release 1.3 reproduced (*make
 signoff of release 1.3 at commit 43bc853*); those of the top and tile
-come from release 1.3's run, except the rows marked release 1.4, until the 800 MHz run of release 1.4 is recorded. The last column before the runs gives the 900 MHz grade's figures
+come from the 800 MHz run of release 1.4 (*make signoff of release 1.4 at commit 5ed3f9a*), which reproduced release 1.3's for every row that the ECO leaves alone. The last column before the runs gives the 900 MHz grade's figures
 at 1,111 ps, as lane / top / revised top / tile, from the grade's clean run
 of release 1.4 (*make signoff of release 1.4 at commit 5ed3f9a*), unless
 the row names flow timing (*900 MHz grade*). *Sign-off* is the whole `signoff run` of that level,
@@ -112,13 +117,13 @@ the specification's macro powers, so those figures are estimates.
 | response in (revision 680 ps) | slack >= 0 |  | +460.5 ps at 500 ps | +280.5 ps at 680 ps |  | revision +144.3 ps at 680 ps (sign-off, its worst path); +323.9 ps at 500 ps, +143.7 ps at 680 ps (flow timing) | flow timing of release 1.1 (*Revision on release 1.1's base*); sign-off slack in 1.2 |
 | interaction lists out (revision 625 ps) | slack >= 0 | 685 ps budget from the start | +485.8 ps at 500 ps | +360.8 ps at 625 ps |  | +348.8 ps at 500 ps, +223.7 ps at 625 ps (flow timing) | flow timing of release 1.1; sign-off slack in 1.2 |
 | request pins | west third of the south edge (revision) |  | west edge, M4 | 66 on M5, x 8.1 to 33.0 um of 68.8 um; port buffers 1.3 to 1.5 um from their pins |  | x 8.1 to 33.0 um, as release 1.2; port buffers 1.3 to 1.5 um from their pins (base: 2.7 um mean, 6.0 um at most) | checks (revision pins); *Request port buffers beside their pins* |
-| clock arrivals of the revision | within 5 ps of the base | 0.00 ps |  | 0.27 ps (slow), 0.17 ps (fast) |  | 0.00 / 0.29 ps (slow), 0.17 ps (fast), against the ECO'd base | checks (revision clocks) |
-| instances changed by the revision | 3% of each level | 0 of 18,836 |  | 66 moved of 24,914 (0.26%), clock tree unchanged |  | 0 / 66 moved of 25,069 (0.26%), clock tree unchanged | checks (revision disturbance) |
+| clock arrivals of the revision | within 5 ps of the base | 0.00 ps |  | 0.25 ps (slow), 0.17 ps (fast), against the ECO'd base |  | 0.00 / 0.29 ps (slow), 0.17 ps (fast), against the ECO'd base | checks (revision clocks) |
+| instances changed by the revision | 3% of each level | 0 of 18,836 |  | 66 moved of 25,190 (0.26%), clock tree unchanged |  | 0 / 66 moved of 25,069 (0.26%), clock tree unchanged | checks (revision disturbance) |
 | uncertainty, port budgets, 5% derates | as locked | applied | applied | applied, revised budgets judged |  | applied, crossings bounded by 1,111 ps | sign-off sdc, constrained |
-| clock skew | 100 ps | 26.2 ps | 33.3 ps | 33.3 ps | 59.9 ps flat, both | 18.6 / 28.9 / 28.7 ps (flat not read again for release 1.4) | sign-off; flat timing |
-| clock insertion delay | 595 ps | 173 ps | 318 ps | 318 ps | 358 ps flat (late), both | 176 / 293 / 293 ps (flat not read again) | sign-off; flat timing |
+| clock skew | 100 ps | 26.2 ps | 33.4 ps | 33.4 ps | 59.9 ps flat in release 1.3, not read again | 18.6 / 28.9 / 28.7 ps (flat not read again for release 1.4) | sign-off; flat timing |
+| clock insertion delay | 595 ps | 173 ps | 318 ps | 318 ps | 358 ps flat (late) in release 1.3, not read again | 176 / 293 / 293 ps (flat not read again) | sign-off; flat timing |
 | static IR drop per rail | 3% (1.5% a level) | 0.49% (VDD), 0.45% (VSS) | 0.77% (VDD), 0.48% (VSS) | same | lane and top add to 1.26% | 0.47%, 0.59% lane; 0.87%, 0.54% top and revised top | sign-off ir |
-| power (workload, TT) |  | 24.22 mW | 142.1 mW (lanes at their own 24.22 mW) | same |  | 27.19 / 159.6 mW (macros at 9/8 of their 800 MHz powers) | sign-off power |
+| power (workload, TT) |  | 24.12 mW (release 1.4's bench) | 141.7 mW (lanes at their own 24.12 mW) | same |  | 27.19 / 159.6 mW (macros at 9/8 of their 800 MHz powers) | sign-off power |
 | SLVT share of cells | 35% | 2.9% | 0.1% |  | 2.3% | 5.0% / 4.9% / - / 5.0% | checks (placed) |
 | lane visit loop (8 units) | 7 cycles | 7 |  |  |  | 7 | testbench workload |
 | response flit to interaction-list entry | 12 cycles |  |  |  | 10 | 10 | testbench workload |
@@ -127,7 +132,7 @@ the specification's macro powers, so those figures are estimates.
 | lane outline | 2:1, wider E-W | 1.995:1 (127.12 x 63.72 um) |  |  |  | 127.12 x 63.72 um, pins as release 1.2 | checks |
 | lane starting utilization | 53% | 53.0% |  |  |  | 53.8% | checks |
 | lane die area (goal at RTL freeze) | at most 8,300 um2 | 8,099.8 um2 |  |  |  | 8,100.1 um2 | sign-off goals |
-| cells (estimate) | lane 26,000, top 15,000, tile 119,000 | 15,340 | 12,476 | 12,476 | 73,836 synthesized | 16,111 / 12,689 / 12,689; 77,133 synthesized | sign-off size, levels |
+| cells (estimate) | lane 26,000, top 15,000, tile 119,000 | 15,340 | 12,647 | 12,647 | 74,007 synthesized | 16,111 / 12,689 / 12,689; 77,133 synthesized | sign-off size, levels |
 | SRAM macros | 17 | 4 | 5 | 5 | 21 (node buffer in two banks) | 4 / 5 / 5; 21 | sign-off macros |
 | routing layers | lane M1-M6, top M1-M7 | M6 | M7 | M7 |  | M6 / M7 / M7 | sign-off routing; checks |
 | DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |  | 0, pass, 0 at all three | sign-off drc, lvs, routing |
@@ -161,9 +166,9 @@ naming one-sided flops; the bench's `req_ready` patterns, hold assertion
 and request scoreboard, and control mutant 106 caught by the design's own
 bench at both clocks; the interface document's back-pressure behaviour and
 when an entry counts as asked; the plan's *Release 1.4 change* and review
-findings R5-1 to R5-10; one clean `make signoff-900` with all four configurations at SIGNOFF PASS.
+findings R5-1 to R5-10; one clean `make signoff-900` and one clean `make signoff`, each with all four configurations at SIGNOFF PASS.
 
-Open after release 1.4: the 800 MHz clean run of release 1.4, still running; nothing on the pending list.
+Open after release 1.4: nothing on the pending list. The weaknesses below stand.
 
 Closed in release 1.3: the grade's limits copied from the lock; the plan's
 grade section with what each budget leaves at 1,111 ps and the plan by path
