@@ -65,9 +65,10 @@ early-top: $(BUILD)/$(TOP)/3_4_detail.def
 .PHONY: ci-layout
 ci: reference-check cases-check
 	$(MAKE) bench-lane bench-top ci-layout
+# the layout side runs at a lower priority, since the top bench's compile and mutants set CI's time
 ci-layout:
-	$(MAKE) lane-place top-place
-	$(MAKE) lane-place-equivalence early-lane early-top checks skid-ci
+	nice -n 10 $(MAKE) lane-place top-place
+	nice -n 10 $(MAKE) lane-place-equivalence early-lane early-top checks skid-ci
 
 # every level from the RTL to GDS, the whole sign-off at each level, then the own checks; a failing level stops nothing
 # the revision follows the base, from the base's routed databases
