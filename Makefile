@@ -27,8 +27,10 @@ cases-check:
 	$(PYTHON) model/make_cases.py --check
 
 # testbench, coverage and mutants through the sign-off command
+# the lane's mutants take longer than the top's, so CI gives the lane's run more jobs
+SIGNOFF_LANE_JOBS ?= $(SIGNOFF_JOBS)
 bench-lane:
-	$(SIGNOFF) run signoff/wfe_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-lane-bench
+	$(SIGNOFF) run signoff/wfe_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_LANE_JOBS) --out $(BUILD)/signoff/ci-lane-bench
 bench-top:
 	$(SIGNOFF) run signoff/wfe_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-top-bench
 
