@@ -51,8 +51,8 @@ reason = "the APB reset passes through its own two-stage synchronizer, so the AP
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_apb.acknowledge", "u_apb.core_up"]
-reason = "the four-phase handshake of an APB access, each level through two stages"
+from = ["u_apb.request", "u_apb.acknowledge", "u_apb.down", "u_apb.down_acknowledge"]
+reason = "the four-phase handshakes of an APB access and of a core reset, each level through two stages"
 
 [[crossing]]
 scheme = "qualified"

@@ -21,11 +21,13 @@ module top_apb (
 
   // apb side
   reg  request;
+  reg  down_acknowledge;
+  reg  access_cut;
   wire acknowledge_seen;
-  wire core_up_seen;
+  wire down_seen;
 
   reg  acknowledge;
-  reg  core_up;
+  reg  down;
   reg  [31:0] read_data;
 
   wfe_sync2 u_acknowledge_sync (
@@ -34,13 +36,17 @@ module top_apb (
     .q   (acknowledge_seen)
   );
 
-  wfe_sync2 u_core_up_sync (
+  wfe_sync2 u_down_sync (
     .clk (pclk),
-    .d   (core_up),
-    .q   (core_up_seen)
+    .d   (down),
+    .q   (down_seen)
   );
 
   wire start = psel & penable & !pready & !request & !acknowledge_seen;
+
+  // an access during which the core is seen in reset ends with pslverr, even if the core is seen up again
+  // before its access phase
+  wire cut = down_seen | access_cut;
 
   always @(posedge pclk) begin
     if (!apb_reset_n) begin
@@ -48,16 +54,20 @@ module top_apb (
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= 32'd0;
+      down_acknowledge <= 1'b0;
+      access_cut <= 1'b0;
     end else begin
       pready <= 1'b0;
       pslverr <= 1'b0;
-      if (start & !core_up_seen) begin
+      down_acknowledge <= down_seen;
+      access_cut <= psel & !pready & cut;
+      if (start & cut) begin
         pready <= 1'b1;
         pslverr <= 1'b1;
         prdata <= 32'd0;
       end else if (start) begin
         request <= 1'b1;
-      end else if (request & !core_up_seen) begin
+      end else if (request & down_seen) begin
         request <= 1'b0;
         pready <= 1'b1;
         pslverr <= 1'b1;
@@ -81,6 +91,7 @@ module top_apb (
 
   // core side
   wire request_seen;
+  wire down_acknowledge_seen;
 
   wfe_sync2 u_request_sync (
     .clk (clk),
@@ -88,15 +99,46 @@ module top_apb (
     .q   (request_seen)
   );
 
-  // after a core reset no access is taken until the request has been
-  // seen low, so an access cut by the reset is never carried out later
+  wfe_sync2 u_down_acknowledge_sync (
+    .clk (clk),
+    .d   (down_acknowledge),
+    .q   (down_acknowledge_seen)
+  );
+
+  // A core reset raises down, which stays high until the APB side acknowledges it, so the APB side sees every
+  // core reset however short. The core then lowers down and takes requests only once the APB side has seen it
+  // low. Requests that the APB side raised before it saw down it has cut by then, since it cuts them in the
+  // cycle in which it raises its acknowledge. A reset that comes after down has fallen, while the APB side's
+  // acknowledge is still high, is kept as pending until that acknowledge falls, and then raises down again.
+  // down and pending are therefore not cleared by the reset: it sets one of them.
+  reg  pending;
+  reg  core_up;
+  wire release_open = !down & down_acknowledge_seen;
+
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      if (release_open) begin
+        pending <= 1'b1;
+      end else begin
+        down <= 1'b1;
+        pending <= 1'b0;
+      end
+    end else if (down) begin
+      if (down_acknowledge_seen)
+        down <= 1'b0;
+      pending <= 1'b0;
+    end else if (pending & !down_acknowledge_seen) begin
+      down <= 1'b1;
+      pending <= 1'b0;
+    end
+  end
+
   always @(posedge clk) begin
     if (!core_reset_n) begin
       core_up <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      if (!request_seen)
-        core_up <= 1'b1;
+      core_up <= !down & !pending & !down_acknowledge_seen;
       acknowledge <= request_seen & core_up;
     end
   end
