@@ -5,7 +5,6 @@ include tools/tools.mk
 include flow/flow.mk
 include model/protocol/model.mk
 include checks/checks.mk
-include eco/skid/skid.mk
 include eco/eco.mk
 include checks/revision.mk
 include handoff/handoff.mk
@@ -70,7 +69,7 @@ ci: reference-check cases-check
 # the layout side runs at a lower priority, since the top bench's compile and mutants set CI's time
 ci-layout:
 	nice -n 10 $(MAKE) lane-place top-place
-	nice -n 10 $(MAKE) lane-place-equivalence early-lane early-top checks skid-ci
+	nice -n 10 $(MAKE) lane-place-equivalence early-lane early-top checks check-request-cone bad-request-cone
 
 # every level from the RTL to GDS, the whole sign-off at each level, then the own checks; a failing level stops nothing
 # the revision follows the base, from the base's routed databases
@@ -84,11 +83,11 @@ signoff:
 	$(MAKE) signoff-revision || touch $(SIGNOFF_OUT)/signoff.failed
 	$(MAKE) records || touch $(SIGNOFF_OUT)/signoff.failed
 	test ! -e $(SIGNOFF_OUT)/signoff.failed
-signoff-base: lane-gds lane-views skid-top run-pictures $(GRADE_DESIGNS)
+signoff-base: lane-gds lane-views top-gds run-pictures $(GRADE_DESIGNS)
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/base.failed
 	$(SIGNOFF) run signoff/$(CONFIG_LANE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(CONFIG_LANE) || touch $(SIGNOFF_OUT)/base.failed
 	$(SIGNOFF) run signoff/$(CONFIG_TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(CONFIG_TOP) || touch $(SIGNOFF_OUT)/base.failed
-	$(MAKE) checks checks-final skid-equivalence skid-request-report || touch $(SIGNOFF_OUT)/base.failed
+	$(MAKE) checks checks-final || touch $(SIGNOFF_OUT)/base.failed
 	test ! -e $(SIGNOFF_OUT)/base.failed
 signoff-revision: eco $(PICTURES)/wfe_top_eco_layout.png
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/revision.failed

@@ -160,8 +160,8 @@ bad-vt-lane:
 # flat timing of the tile from both levels' final netlists and parasitics, one session a mode and corner, side by side;
 # it reads the final build, so it stays out of the placed-database aggregates that CI runs
 FLAT_BUILD = $(CHECK_BUILD)/flat
-FLAT_TOP_NETLIST ?= $(BUILD)/skid/$(TOP)/6_final.v
-FLAT_TOP_SPEF ?= $(BUILD)/skid/$(TOP)/6_final.spef
+FLAT_TOP_NETLIST ?= $(BUILD)/$(TOP)/6_final.v
+FLAT_TOP_SPEF ?= $(BUILD)/$(TOP)/6_final.spef
 FLAT_LANE_NETLIST ?= $(BUILD)/$(LANE)/6_final.v
 FLAT_LANE_SPEF ?= $(BUILD)/$(LANE)/6_final.spef
 FLAT_SDC_func ?= $(SDC_$(TOP))
@@ -209,7 +209,7 @@ check-flat-timing:
 # the clock tree stage orders the chains anew, so they are shifted again through the final netlists
 check-scan-shift-final:
 	@$(MAKE) --no-print-directory check-scan-shift-lane check-scan-shift-top \
-	    SCAN_LANE_NETLIST=$(BUILD)/$(LANE)/6_final.v SCAN_TOP_NETLIST=$(BUILD)/skid/$(TOP)/6_final.v
+	    SCAN_LANE_NETLIST=$(BUILD)/$(LANE)/6_final.v SCAN_TOP_NETLIST=$(BUILD)/$(TOP)/6_final.v
 
 bad-flat-timing-spef:
 	@mkdir -p $(BAD)/flat
@@ -225,17 +225,15 @@ bad-flat-timing-latency:
 	@$(call changed,$(FLAT_SDC_func),$(BAD)/flat/$(notdir $(FLAT_SDC_func)))
 	@$(call flat_timing_check,$(BAD)/flat/latency,$(FLAT_LANE_SPEF),$(BAD)/flat/$(notdir $(FLAT_SDC_func)),func:slow); $(expect_failure)
 
-# The fan-out cone of req_ready in the skid ECO's top must end at the output, skid and pulse registers of the request
+# The fan-out cone of req_ready in the top must end at the output, skid and pulse registers of the request
 # port. The synthesized netlist is always read; the placed database (as a DEF and netlist written from it) and the
 # final netlist with its DEF give each endpoint's distance from the pin, and are read where present, or wherever
 # REQUEST_CONE_REQUIRED names them.
 REQUEST_CONE_BUILD = $(CHECK_BUILD)/request_cone
-REQUEST_CONE_NETLIST ?= $(BUILD)/skid/$(TOP)/1_synth.v
-REQUEST_CONE_PLACED_DB ?= $(BUILD)/skid/$(TOP)/8_2_place.odb
-REQUEST_CONE_FINAL ?= $(BUILD)/skid/$(TOP)/6_final.v
+REQUEST_CONE_NETLIST ?= $(BUILD)/$(TOP)/1_synth.v
+REQUEST_CONE_PLACED_DB ?= $(BUILD)/$(TOP)/3_4_detail.odb
+REQUEST_CONE_FINAL ?= $(BUILD)/$(TOP)/6_final.v
 REQUEST_CONE_REVISION ?= $(BUILD)/eco/$(TOP)/6_final.v
-REQUEST_CONE_RELEASE ?= $(BUILD)/$(TOP)/1_synth.v
-REQUEST_CONE_RELEASE_FINAL ?= $(BUILD)/$(TOP)/6_final.v
 REQUEST_CONE_LIBS = $(PNR_LIBS_$(TOP))
 REQUEST_CONE_REQUIRED ?=
 
@@ -282,20 +280,14 @@ check-request-cone-revision:
 	@$(call request_cone,top_request_cone_revision,$(REQUEST_CONE_REVISION),$(basename $(REQUEST_CONE_REVISION)).def, \
 	    $(REQUEST_CONE_BUILD)/revision.log)
 
-# The committed case passes as it stands. Release 1.3's netlists, the case with the slot state or the skid register's
-# clock gate fed from the output register's load, the case with a line that is no netlist statement, and the case
-# with a DEF that is not there must each fail.
+# The committed case passes as it stands. The case with the slot state or the skid register's clock gate fed from the
+# output register's load, the case with a line that is no netlist statement, and the case with a DEF that is not
+# there must each fail.
 BAD_CONE = $(BAD)/request_cone
 bad-request-cone:
 	@mkdir -p $(BAD_CONE)
 	@echo "committed case:"; $(call request_cone,top_request_cone_case,$(BAD_CASES)/request_cone.v,$(BAD_CASES)/request_cone.def, \
 	    $(BAD_CONE)/case.log)
-	@echo "release 1.3, synthesized:"; $(call request_cone,top_request_cone_release,$(REQUEST_CONE_RELEASE),,$(BAD_CONE)/release.log); \
-	$(expect_failure)
-	@echo "release 1.3, final:"; if [ -e $(REQUEST_CONE_RELEASE_FINAL) ]; then \
-	    $(call request_cone,top_request_cone_release_final,$(REQUEST_CONE_RELEASE_FINAL),$(basename $(REQUEST_CONE_RELEASE_FINAL)).def, \
-	        $(BAD_CONE)/release_final.log); $(expect_failure); \
-	else echo "not checked: no $(REQUEST_CONE_RELEASE_FINAL)"; fi
 	@for edit in slot_state clock_gate unparsed; do \
 	    echo "case, $$edit:"; \
 	    sed -f $(BAD_CASES)/request_cone_$$edit.sed $(BAD_CASES)/request_cone.v > $(BAD_CONE)/$$edit.v || exit 1; \

@@ -4,7 +4,7 @@ endif
 
 # the revision against the frozen base at both levels; the lane's revision is a copy of the base lane
 REVISION_BUILD = $(CHECK_BUILD)/revision
-REVISION_BASE_TOP_DB ?= $(BUILD)/skid/$(TOP)/6_final.odb
+REVISION_BASE_TOP_DB ?= $(BUILD)/$(TOP)/6_final.odb
 REVISION_TOP_DB ?= $(BUILD)/eco/$(TOP)/6_final.odb
 REVISION_BASE_TOP_SPEF ?= $(dir $(REVISION_BASE_TOP_DB))6_final.spef
 REVISION_TOP_SPEF ?= $(dir $(REVISION_TOP_DB))6_final.spef
@@ -81,17 +81,11 @@ check-revision-disturbance:
 check-revision-pins:
 	@$(call revision_pins,$(REVISION_BUILD)/pins,$(REVISION_TOP_DB),$(REVISION_LANE_DB))
 
-# Clock arrivals of the skid ECO's top against release 1.3's routed top: every existing flop within 5 ps, the skid
-# register's flops named with their arrivals, and skew and insertion of the top's own flops. Before routing the
-# placed database has no SPEF, so both sides take parasitics estimated from placement; the final variant reads each
-# side's own SPEF.
+# Clock arrivals of a changed top against the routed base top, at both corners: every flop in both within 5 ps,
+# flops in one of them named. A placed database has no SPEF, so both sides then take parasitics estimated from
+# placement; a routed one reads each side's own SPEF.
 ECO_CLOCKS_BUILD = $(REVISION_BUILD)/eco_clocks
 ECO_CLOCKS_BASE_DB ?= $(BUILD)/$(TOP)/6_final.odb
-ECO_CLOCKS_PLACED_DB ?= $(BUILD)/skid/$(TOP)/8_2_place.odb
-ECO_CLOCKS_FINAL_DB ?= $(BUILD)/skid/$(TOP)/6_final.odb
-ECO_CLOCKS_NEW_SINKS ?= u_req.skid_*
-# the two pulse registers move into the request region with the ECO, so their own arrivals are listed, not judged
-ECO_CLOCKS_MOVED_SINKS ?= u_req.fetch_pulse* u_req.group_pulse*
 ECO_CLOCKS_SDC ?= $(SDC_$(TOP))
 
 # $(call eco_clock_pair,FOLDER,CORNER,DB,PARASITICS,BASE_SPEF,SPEF,COMPARISON,NEW_SINKS,SDC)
@@ -105,28 +99,6 @@ eco_clock_pair = $(call revision_pair,checks/revision_clocks.tcl,$(1),top_$(2),T
 eco_clocks = mkdir -p $(1) && rm -f $(1)/*.log && status=0; \
 	$(foreach corner,$(REVISION_CORNERS),$(call eco_clock_pair,$(1),$(corner),$(2),$(3),$(4),$(5),$(or $(6),eco),$(7),$(8))) \
 	$(call revision_verdict,$(or $(6),eco) clocks,$(1))
-
-.PHONY: check-eco-clocks check-eco-clocks-final
-checks-final: check-eco-clocks check-eco-clocks-final
-check-eco-clocks check-eco-clocks-final: private THREADS = $(CHECK_THREADS)
-
-check-eco-clocks:
-	@$(call eco_clocks,$(ECO_CLOCKS_BUILD)/placed,$(ECO_CLOCKS_PLACED_DB),placement,,,eco,$(ECO_CLOCKS_NEW_SINKS))
-
-check-eco-clocks-final:
-	@$(call eco_clocks,$(ECO_CLOCKS_BUILD)/final,$(ECO_CLOCKS_FINAL_DB),spef,$(dir $(ECO_CLOCKS_BASE_DB))6_final.spef,\
-	    $(dir $(ECO_CLOCKS_FINAL_DB))6_final.spef,eco,$(ECO_CLOCKS_NEW_SINKS))
-
-# a stand-in of the placed ECO database, made from the base by a committed case, for use before the ECO exists
-ECO_CLOCKS_STAND_IN = $(ECO_CLOCKS_BUILD)/stand_in
-.PHONY: check-eco-clocks-stand-in
-check-eco-clocks-stand-in: private THREADS = $(CHECK_THREADS)
-check-eco-clocks-stand-in:
-	@mkdir -p $(ECO_CLOCKS_STAND_IN)
-	@STAND_IN_INPUT=$(ECO_CLOCKS_BASE_DB) STAND_IN_OUTPUT=$(ECO_CLOCKS_STAND_IN)/8_2_place.odb \
-	$(call layout,$(BAD_CASES)/eco_clocks_stand_in.tcl,$(ECO_CLOCKS_STAND_IN)/stand_in.log)
-	@grep '^stand-in' $(ECO_CLOCKS_STAND_IN)/stand_in.log
-	@$(call eco_clocks,$(ECO_CLOCKS_STAND_IN)/clocks,$(ECO_CLOCKS_STAND_IN)/8_2_place.odb,placement,,,eco,$(ECO_CLOCKS_NEW_SINKS))
 
 # The revision clocks check on a copy of the base with one flop added and one removed, nothing declared: it must
 # pass and name both. The copy's wires are the base's, so both sides take parasitics from placement.
@@ -194,23 +166,3 @@ bad-revision-pins:
 	@$(call revision_fault,revision_pin_faults.tcl,$(REVISION_LANE_DB),$(BAD_REVISION)/pins/lane)
 	@$(call revision_pins,$(BAD_REVISION)/pins,$(BAD_REVISION)/pins/top/6_final.odb,$(BAD_REVISION)/pins/lane/6_final.odb); \
 	$(expect_failure)
-
-# The placed ECO database with its busiest leaf clock buffer two sizes down fails the arrivals. The functional
-# constraints with an ideal latency of 700 ps added at the output register's valid bit, read on both sides, leave
-# the arrivals equal and must fail skew and insertion at both corners.
-ECO_CLOCKS_BAD = $(BAD_REVISION)/eco_clocks
-.PHONY: bad-eco-clocks
-bad-inputs-final: bad-eco-clocks
-bad-eco-clocks: private THREADS = $(CHECK_THREADS)
-bad-eco-clocks:
-	@$(call revision_fault,revision_clock_buffer.tcl,$(ECO_CLOCKS_PLACED_DB),$(ECO_CLOCKS_BAD)/placed)
-	@$(call eco_clocks,$(ECO_CLOCKS_BAD)/buffer,$(ECO_CLOCKS_BAD)/placed/6_final.odb,placement,,,eco,$(ECO_CLOCKS_NEW_SINKS)); \
-	$(expect_failure)
-	@mkdir -p $(ECO_CLOCKS_BAD)/sdc && echo "source $(abspath $(ECO_CLOCKS_SDC))" > $(ECO_CLOCKS_BAD)/sdc/functional.sdc
-	sed -f $(BAD_CASES)/eco_clocks_latency.sed $(ECO_CLOCKS_BAD)/sdc/functional.sdc > $(ECO_CLOCKS_BAD)/sdc/latency.sdc
-	@$(call changed,$(ECO_CLOCKS_BAD)/sdc/functional.sdc,$(ECO_CLOCKS_BAD)/sdc/latency.sdc)
-	@$(call eco_clocks,$(ECO_CLOCKS_BAD)/latency,$(ECO_CLOCKS_PLACED_DB),placement,,,eco,$(ECO_CLOCKS_NEW_SINKS),\
-	    $(ECO_CLOCKS_BAD)/sdc/latency.sdc); $(expect_failure)
-	@for item in skew_slow insertion_slow skew_fast insertion_fast; do \
-	    grep -q "^FAIL top_eco_$$item " $(ECO_CLOCKS_BAD)/latency/top_*.log || { echo "top_eco_$$item did not fail"; exit 1; }; \
-	done; echo "skew and insertion failed at both corners"

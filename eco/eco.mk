@@ -1,4 +1,4 @@
-# the revision: a scripted change on a copy of the frozen routed base top (release 1.4's, after the skid-slice ECO); the lane's revision is the base lane
+# the revision: a scripted change on a copy of the frozen routed base top; the lane's revision is the base lane
 ECO_BUILD = $(BUILD)/eco
 ECO_TOP = $(ECO_BUILD)/$(TOP)
 ECO_SDC_FILES = $(sort $(ECO_SDC) eco/constraints/wfe_top.sdc constraints/wfe_top_common.sdc)
@@ -6,14 +6,14 @@ ECO_SDC_FILES = $(sort $(ECO_SDC) eco/constraints/wfe_top.sdc constraints/wfe_to
 # $(call eco_stage,STAGE,INPUT,SCRIPT)
 eco_stage = LEVEL=$(TOP) STAGE=$(1) STAGE_INPUT=$(2) LEVEL_DIR=flow/top SDC=$(ECO_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS) \
 	PNR_LIBS="$(PNR_LIBS_$(TOP))" PNR_FAST_LIBS="$(PNR_FAST_LIBS_$(TOP))" PNR_LEFS="$(PNR_LEFS_$(TOP))" CLOCK_TREE_BUILT=1 \
-	ECO_FOLDER=$(ECO_TOP) ECO_BASE_SPEF=$(SKID_TOP)/6_final.spef \
+	ECO_FOLDER=$(ECO_TOP) ECO_BASE_SPEF=$(BUILD)/$(TOP)/6_final.spef \
 	$(call layout,$(3),$(ECO_TOP)/logs/$(1).log)
 
 # pins and port buffers moved, touched nets routed globally
 $(ECO_TOP)/7_1_eco.odb: $(ECO_TOP)/keys/7_1_eco
 	@mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports
-	$(call eco_stage,7_1_eco,$(SKID_TOP)/6_final.odb,eco/top.tcl)
-$(ECO_TOP)/keys/7_1_eco: $(SKID_TOP)/6_final.def $(SKID_TOP)/6_final.spef eco/top.tcl eco/settings.tcl \
+	$(call eco_stage,7_1_eco,$(BUILD)/$(TOP)/6_final.odb,eco/top.tcl)
+$(ECO_TOP)/keys/7_1_eco: $(BUILD)/$(TOP)/6_final.def $(BUILD)/$(TOP)/6_final.spef eco/top.tcl eco/settings.tcl \
 	flow/common/setup.tcl flow/common/reports.tcl flow/top/settings.tcl tools/layout_options.tcl $(ECO_SDC_FILES) $(VIEWS_$(TOP)) $(GRADE_FILES) FORCE
 	$(content_key)
 

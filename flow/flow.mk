@@ -57,16 +57,7 @@ GRADE_SUFFIX ?=
 CONFIG_LANE := $(LANE)$(GRADE_SUFFIX)
 CONFIG_TOP := $(TOP)$(GRADE_SUFFIX)
 RTL_$(LANE) := $(LANE_RTL)
-# Release 1.4's top is release 1.3's routed top with the skid-slice ECO (eco/skid/skid.mk), so the top's layout is
-# built from release 1.3's RTL, taken from its commit into the build folder; the tree holds only the new RTL.
-# The lanes did not change between the releases.
-RELEASE_BASE_COMMIT := 43bc853
-RELEASE_BASE_RTL = $(BUILD)/release-1.3
-RTL_$(TOP) := $(addprefix $(RELEASE_BASE_RTL)/,$(TOP_RTL))
-$(RTL_$(TOP)) &:
-	@git cat-file -e $(RELEASE_BASE_COMMIT)^{commit} || { echo "release 1.3's commit $(RELEASE_BASE_COMMIT) is not in this clone"; exit 1; }
-	@rm -rf $(RELEASE_BASE_RTL) && mkdir -p $(RELEASE_BASE_RTL)
-	git archive --format=tar $(RELEASE_BASE_COMMIT) rtl | tar -x -C $(RELEASE_BASE_RTL)
+RTL_$(TOP) := $(TOP_RTL)
 BLACKBOXES_$(LANE) :=
 BLACKBOXES_$(TOP) := $(LANE)
 SYNTH_LIBS_$(LANE) ?= $(LVT_SLOW_LIBS) $(SRAM_LIBS)

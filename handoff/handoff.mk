@@ -14,7 +14,7 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 
 # revisions: the revision's lane is a copy of the base lane, its top has its own build and port budgets
 HANDOFF_REVISIONS := base eco
-HANDOFF_TOP_base ?= $(BUILD)/skid/$(TOP)
+HANDOFF_TOP_base ?= $(BUILD)/$(TOP)
 HANDOFF_TOP_eco ?= $(BUILD)/eco/$(TOP)
 HANDOFF_LANE_base ?= $(BUILD)/$(LANE)
 HANDOFF_LANE_eco ?= $(BUILD)/eco/$(LANE)

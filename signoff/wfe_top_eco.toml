@@ -4,7 +4,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/skid/wfe_top/1_synth.v"
+synth = "build/wfe_top/1_synth.v"
 def = "build/eco/wfe_top/6_final.def"
 gds = "build/eco/wfe_top/6_final.gds"
 
@@ -35,7 +35,7 @@ sdc = ["constraints/wfe_top_shift.sdc"]
 # the revision starts from the base's routed top and moves only the request bus and its port buffers
 # pin_order is not kept: the request pins leave the west edge, so rsp_data[0] gets a new neighbour there
 [frozen]
-start = "build/skid/wfe_top/6_final.def"
+start = "build/wfe_top/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "outline", "pins"]
 except = ["req_valid", "req_ready", "req_data*"]
 reason = "the revised chip floorplan moves the request bus to the west third of the south edge"

@@ -1,7 +1,6 @@
-# Release 1.4: the request port's skid slice, made as an ECO on release 1.3's routed base top (plan, Release 1.4
-# change). The pre-ECO top is release 1.3's, built by the flow in $(BUILD)/$(TOP) from release 1.3's RTL (taken
-# from its commit, flow/flow.mk); the ECO'd base top is built here in $(SKID_TOP), and the revision is made from it
-# by the revision's own script (eco/eco.mk). The lanes do not change.
+# Release 1.4: the request port's skid slice, made as an ECO on release 1.3's routed base top. The Makefile no longer
+# includes this file, since later releases build the top from the RTL, which holds the skid register. It ran at
+# commit 5ed3f9a, where flow/flow.mk built the pre-ECO top from release 1.3's RTL; `git checkout 5ed3f9a` rebuilds it.
 SKID_TOP = $(BUILD)/skid/$(TOP)
 SKID_PATCH = eco/skid/request_skid.eco
 SKID_LIBERTY = $(PNR_LIBS_$(TOP))
@@ -93,3 +92,59 @@ skid-request-report:
 	    REQUEST_REPORT_FOLDER=$(SKID_TOP)/reports/release-1.3 ECO_SDC=$(SDC_$(TOP))
 	@$(MAKE) --no-print-directory eco-request-report REQUEST_REPORT_DB=$(SKID_TOP)/6_final.odb \
 	    REQUEST_REPORT_FOLDER=$(SKID_TOP)/reports ECO_SDC=$(SDC_$(TOP))
+
+# the ECO's own clock check (checks/revision.mk has the macros)
+# Clock arrivals of the skid ECO's top against release 1.3's routed top: every existing flop within 5 ps, the skid
+# register's flops named with their arrivals, and skew and insertion of the top's own flops. Before routing the
+# placed database has no SPEF, so both sides take parasitics estimated from placement; the final variant reads each
+# side's own SPEF.
+ECO_CLOCKS_BUILD = $(REVISION_BUILD)/eco_clocks
+ECO_CLOCKS_BASE_DB ?= $(BUILD)/$(TOP)/6_final.odb
+ECO_CLOCKS_PLACED_DB ?= $(BUILD)/skid/$(TOP)/8_2_place.odb
+ECO_CLOCKS_FINAL_DB ?= $(BUILD)/skid/$(TOP)/6_final.odb
+ECO_CLOCKS_NEW_SINKS ?= u_req.skid_*
+# the two pulse registers move into the request region with the ECO, so their own arrivals are listed, not judged
+ECO_CLOCKS_MOVED_SINKS ?= u_req.fetch_pulse* u_req.group_pulse*
+ECO_CLOCKS_SDC ?= $(SDC_$(TOP))
+
+.PHONY: check-eco-clocks check-eco-clocks-final
+checks-final: check-eco-clocks check-eco-clocks-final
+check-eco-clocks check-eco-clocks-final: private THREADS = $(CHECK_THREADS)
+
+check-eco-clocks:
+	@$(call eco_clocks,$(ECO_CLOCKS_BUILD)/placed,$(ECO_CLOCKS_PLACED_DB),placement,,,eco,$(ECO_CLOCKS_NEW_SINKS))
+
+check-eco-clocks-final:
+	@$(call eco_clocks,$(ECO_CLOCKS_BUILD)/final,$(ECO_CLOCKS_FINAL_DB),spef,$(dir $(ECO_CLOCKS_BASE_DB))6_final.spef,\
+	    $(dir $(ECO_CLOCKS_FINAL_DB))6_final.spef,eco,$(ECO_CLOCKS_NEW_SINKS))
+
+# a stand-in of the placed ECO database, made from the base by a committed case, for use before the ECO exists
+ECO_CLOCKS_STAND_IN = $(ECO_CLOCKS_BUILD)/stand_in
+.PHONY: check-eco-clocks-stand-in
+check-eco-clocks-stand-in: private THREADS = $(CHECK_THREADS)
+check-eco-clocks-stand-in:
+	@mkdir -p $(ECO_CLOCKS_STAND_IN)
+	@STAND_IN_INPUT=$(ECO_CLOCKS_BASE_DB) STAND_IN_OUTPUT=$(ECO_CLOCKS_STAND_IN)/8_2_place.odb \
+	$(call layout,$(BAD_CASES)/eco_clocks_stand_in.tcl,$(ECO_CLOCKS_STAND_IN)/stand_in.log)
+	@grep '^stand-in' $(ECO_CLOCKS_STAND_IN)/stand_in.log
+	@$(call eco_clocks,$(ECO_CLOCKS_STAND_IN)/clocks,$(ECO_CLOCKS_STAND_IN)/8_2_place.odb,placement,,,eco,$(ECO_CLOCKS_NEW_SINKS))
+
+# The placed ECO database with its busiest leaf clock buffer two sizes down fails the arrivals. The functional
+# constraints with an ideal latency of 700 ps added at the output register's valid bit, read on both sides, leave
+# the arrivals equal and must fail skew and insertion at both corners.
+ECO_CLOCKS_BAD = $(BAD_REVISION)/eco_clocks
+.PHONY: bad-eco-clocks
+bad-inputs-final: bad-eco-clocks
+bad-eco-clocks: private THREADS = $(CHECK_THREADS)
+bad-eco-clocks:
+	@$(call revision_fault,revision_clock_buffer.tcl,$(ECO_CLOCKS_PLACED_DB),$(ECO_CLOCKS_BAD)/placed)
+	@$(call eco_clocks,$(ECO_CLOCKS_BAD)/buffer,$(ECO_CLOCKS_BAD)/placed/6_final.odb,placement,,,eco,$(ECO_CLOCKS_NEW_SINKS)); \
+	$(expect_failure)
+	@mkdir -p $(ECO_CLOCKS_BAD)/sdc && echo "source $(abspath $(ECO_CLOCKS_SDC))" > $(ECO_CLOCKS_BAD)/sdc/functional.sdc
+	sed -f $(BAD_CASES)/eco_clocks_latency.sed $(ECO_CLOCKS_BAD)/sdc/functional.sdc > $(ECO_CLOCKS_BAD)/sdc/latency.sdc
+	@$(call changed,$(ECO_CLOCKS_BAD)/sdc/functional.sdc,$(ECO_CLOCKS_BAD)/sdc/latency.sdc)
+	@$(call eco_clocks,$(ECO_CLOCKS_BAD)/latency,$(ECO_CLOCKS_PLACED_DB),placement,,,eco,$(ECO_CLOCKS_NEW_SINKS),\
+	    $(ECO_CLOCKS_BAD)/sdc/latency.sdc); $(expect_failure)
+	@for item in skew_slow insertion_slow skew_fast insertion_fast; do \
+	    grep -q "^FAIL top_eco_$$item " $(ECO_CLOCKS_BAD)/latency/top_*.log || { echo "top_eco_$$item did not fail"; exit 1; }; \
+	done; echo "skew and insertion failed at both corners"
