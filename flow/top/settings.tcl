@@ -42,6 +42,10 @@ set scan_enable_root_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_fanout 24
 set scan_enable_column 10.0
 
+# A leaf group also ends at a half perimeter of 60 um. A group of 24 sinks strung along a sparse column once drove
+# 360 um of wire, and the scan enable's slew came to 355 ps against the 320 ps limit.
+set scan_enable_span 60.0
+
 # registers at the ports
 set edge_register_depth 12.0
 set edge_register_margin 4.0

@@ -28,9 +28,3 @@ if {$level eq "wfe_lane"} {
     set hold_margin 15
 }
 
-# 3_2 stitch: the scan-enable tree's leaf groups end at a half perimeter of 60 um as well as at 24 sinks. On the grade's
-# top one leaf buffer drove 24 flops over 284 um of a sparse column (360 um of wire), and the sign-off's slew at
-# u_req.req_data[48]'s scan enable came to 354.7 ps against its 320 ps limit.
-if {$level eq "wfe_top"} {
-    set scan_enable_span 60.0
-}
