@@ -77,7 +77,7 @@
       "+test=overflow",
       "+test=replay",
       "+test=contention",
-      "+test=core_reset",
+      "+test=core_reset +apb_cut",
       "+test=apb_reset",
       "+test=invalidate",
       "+test=errors",

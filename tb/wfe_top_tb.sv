@@ -8,6 +8,9 @@ module wfe_top_tb;
   localparam int SLOTS = 2;
   localparam int ENTRIES = 8;
 
+  // the specification's bound from a body flit to the first entry it causes
+  localparam int RESPONSE_LIMIT = 12;
+
   localparam int POLICY_NORMAL = 0;
   localparam int POLICY_PAIRS = 1;
   localparam int POLICY_STAGGER = 2;
@@ -41,6 +44,7 @@ module wfe_top_tb;
   localparam bit [11:0] REG_DESCRIPTORS = 12'h070;
   localparam bit [11:0] REG_GROUP_REQS = 12'h074;
   localparam bit [31:0] ID_VALUE = 32'h5746_4531;
+  localparam real PCLK_NS = 10.0;
 
   // ports
   logic         clk;
@@ -164,6 +168,10 @@ module wfe_top_tb;
   int     ready_low_cycles;
   bit     reset_seen;
   longint reset_end_cycle;
+  bit [4:0] reset_history;
+  bit     short_resets;
+  int     low_samples;
+  realtime last_clk_rise;
   bit     group_request_since_reset;
 
   bit     marker_seen;
@@ -184,6 +192,7 @@ module wfe_top_tb;
   bit [3:0] offered_history;
   int     ready_low_streak;
   bit     release_hold;
+  bit     marker_held;
   int     release_wait;
   int     release_waited;
   bit     release_low_at_rise;
@@ -264,10 +273,24 @@ module wfe_top_tb;
   int      pair_dispatches;
   int      stagger_rounds;
 
+  // writes cut by short core resets
+  int      recovery_limit;
+  int      cut_trials;
+  int      cut_double_trials;
+  int      cut_errors;
+  int      cut_undone;
+  int      cut_before;
+  int      cut_before_errors;
+  int      cut_after;
+  realtime cut_recovery_worst;
+  realtime cut_falls[$];
+  realtime cut_rises[$];
+
   // apb
   logic    apb_done_sampled;
   logic [31:0] apb_prdata_sampled;
   logic    apb_pslverr_sampled;
+  realtime apb_done_time;
   bit      apb_busy;
   bit      background_done;
   int      pfall_edges;
@@ -406,6 +429,11 @@ module wfe_top_tb;
       "errors": begin
         case_name = "shared";
       end
+      "apb_cut": ;
+      "hit_follow": begin
+        flit_gap_percent = 0;
+        header_gap_max = 0;
+      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -416,6 +444,8 @@ module wfe_top_tb;
     void'($value$plusargs("groups=%d", group_limit));
     void'($value$plusargs("cycles=%d", cycle_limit));
     void'($value$plusargs("ready_percent=%d", req_ready_percent));
+    if (!$value$plusargs("recovery_pclk=%d", recovery_limit))
+      recovery_limit = 15;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("flip_entry=%d", flip_entry))
       flip_entry = -1;
@@ -1089,7 +1119,7 @@ module wfe_top_tb;
         end
       end
 
-      // the held-table rounds answer the slots themselves
+      // the held-table rounds and the hit_follow run answer the slots themselves
       POLICY_HELD: begin
       end
 
@@ -1181,7 +1211,7 @@ module wfe_top_tb;
   // req_ready for the next cycle: low from each core reset until the marker has waited, high for the first
   // group requests where a run asks for it, else the run's pattern
   function automatic bit ready_next();
-    if (release_hold)
+    if (release_hold || marker_held)
       return 0;
     if (ready_high_for_burst)
       return 1;
@@ -1197,8 +1227,14 @@ module wfe_top_tb;
   task automatic monitor_step();
     bit transferred;
     bit reset_clears_port;
+    bit ports_reset;
+    bit lanes_reset;
+    bit reset_ended;
     cycle++;
+    last_clk_rise = $realtime;
+    reset_history = {reset_history[3:0], rst_n !== 1'b1};
     if (rst_n !== 1'b1) begin
+      low_samples++;
       fall_edges++;
       rise_edges = 0;
       if (fall_edges >= 4)
@@ -1209,11 +1245,32 @@ module wfe_top_tb;
       if (rise_edges > 4)
         reset_took = 0;
     end
-    top_quiet = (rst_n !== 1'b1 && fall_edges >= 5) || (rst_n === 1'b1 && reset_took && rise_edges <= 3);
-    lane_quiet = (rst_n !== 1'b1 && fall_edges >= 5) || (rst_n === 1'b1 && reset_took && rise_edges <= 4);
-    if (rst_n !== 1'b1 && fall_edges == 5) begin
-      abort_for_reset();
-      reset_seen = 1;
+
+    // Short pulses are followed edge by edge. The core registers are in reset at the second edge after each
+    // edge that sampled rst_n low, and the ports show it from the edge after that (the lanes one edge later).
+    // A transfer in either of those edges is void.
+    if (short_resets) begin
+      ports_reset = reset_history[3];
+      lanes_reset = reset_history[4];
+      top_quiet = reset_history[2] || reset_history[3];
+      lane_quiet = reset_history[3] || reset_history[4];
+      reset_clears_port = reset_history[3];
+      reset_ended = reset_history[3] && !reset_history[2];
+      if (reset_history[2] && !reset_history[3]) begin
+        abort_for_reset();
+        reset_seen = 1;
+      end
+    end else begin
+      top_quiet = (rst_n !== 1'b1 && fall_edges >= 5) || (rst_n === 1'b1 && reset_took && rise_edges <= 3);
+      lane_quiet = (rst_n !== 1'b1 && fall_edges >= 5) || (rst_n === 1'b1 && reset_took && rise_edges <= 4);
+      ports_reset = top_quiet;
+      lanes_reset = lane_quiet;
+      reset_clears_port = rst_n !== 1'b1 && fall_edges >= 4;
+      reset_ended = rst_n === 1'b1 && rise_edges == 1 && reset_took;
+      if (rst_n !== 1'b1 && fall_edges == 5) begin
+        abort_for_reset();
+        reset_seen = 1;
+      end
     end
 
     // outputs mean nothing until the first reset has acted
@@ -1223,26 +1280,26 @@ module wfe_top_tb;
       next_il_credit = '0;
       return;
     end
-    if (rst_n === 1'b1 && rise_edges == 1 && reset_took) begin
+    if (reset_ended) begin
       reset_end_cycle = cycle;
       release_low_at_rise = req_ready !== 1'b1;
     end
 
     // no transfer while in reset
-    if (top_quiet) begin
+    if (ports_reset) begin
       if (rsp_ready !== 1'b0)
         fail("rsp_ready is not low during the core reset");
       if (req_valid !== 1'b0)
         fail("req_valid is not low during the core reset");
     end
-    if (lane_quiet)
+    if (lanes_reset)
       for (int lane = 0; lane < LANES; lane++)
         if (il_valid[lane] !== 1'b0)
           fail($sformatf("il%0d_valid is not low during the core reset", lane));
 
     // il<n>_data is zero from the core reset until the lane's first entry, then holds the last one
     for (int lane = 0; lane < LANES; lane++) begin
-      if (rst_n !== 1'b1 && fall_edges >= 5)
+      if (short_resets ? lanes_reset : rst_n !== 1'b1 && fall_edges >= 5)
         il_data_held[lane] = '0;
       if (il_valid[lane] === 1'b1 && !lane_quiet) begin
         il_data_held[lane] = il_data[lane];
@@ -1263,7 +1320,6 @@ module wfe_top_tb;
     // requests
     // A beat offered while req_ready is low must stay, every bit and the valid, until it is taken. The core
     // reset clears the port three edges after rst_n is first sampled low, so only from then on may it go.
-    reset_clears_port = rst_n !== 1'b1 && fall_edges >= 4;
     if (req_hold_pending && !reset_clears_port) begin
       request_held: assert (req_valid === 1'b1)
         else fail($sformatf("request %016h was withdrawn after %0d cycles before req_ready", req_held_data,
@@ -1416,6 +1472,8 @@ module wfe_top_tb;
         && pready !== 1'b0)
       fail("pready is not low during the APB reset");
     apb_done_sampled = psel === 1'b1 && penable === 1'b1 && pready === 1'b1;
+    if (apb_done_sampled)
+      apb_done_time = $realtime;
     apb_prdata_sampled = prdata;
     apb_pslverr_sampled = pslverr;
   end
@@ -1667,6 +1725,8 @@ module wfe_top_tb;
   endtask
 
   task automatic power_on();
+    realtime released;
+    realtime last_error;
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (6)
@@ -1675,7 +1735,31 @@ module wfe_top_tb;
     wait_cycles(rng.range(3, 20));
     #(period_ns * 0.37);
     rst_n = 1'b1;
+    released = $realtime;
     wait_cycles(8);
+    wait_apb_up(released, last_error);
+  endtask
+
+  // Reads ID back to back until one ends without pslverr. After every core reset the core and APB sides
+  // exchange a handshake, and accesses end with pslverr until it is over. last_error is the end of the last
+  // read that ended with pslverr, or zero.
+  task automatic wait_apb_up(input realtime since, output realtime last_error);
+    bit [31:0] value;
+    bit        error;
+    last_error = 0;
+    do begin
+      apb_access(0, REG_ID, 0, value, error);
+      if (error) begin
+        last_error = apb_done_time;
+        if (value != 0)
+          fail($sformatf("read of ID ends with pslverr and prdata %08h", value));
+        if (apb_done_time - since > 64 * PCLK_NS)
+          give_up($sformatf("reads of ID still end with pslverr %0.1f pclk cycles after rst_n rose at %0.2f ns",
+                            (apb_done_time - since) / PCLK_NS, since));
+      end else if (value != ID_VALUE) begin
+        fail($sformatf("ID reads %08h once the core is up", value));
+      end
+    end while (error);
   endtask
 
   task automatic start_groups(int depth);
@@ -1902,6 +1986,206 @@ module wfe_top_tb;
     note($sformatf("%0d pairs on one lane", pair_dispatches));
     if (pair_dispatches == 0)
       fail("no group pair was given to one lane");
+  endtask
+
+  // Leaves that are the roots of their own groups. Members 0 to 7 lie next to the center and 8 to 15 far from it,
+  // so a split leaf sends a node entry and a leaf entry, and any other leaf one node entry.
+  function automatic tree_case follow_tree(bit split[$], bit [23:0] base_id, bit [15:0] first_group_id);
+    tree_case built;
+    string    message;
+    built = new();
+    built.name = "follow";
+    foreach (split[k]) begin
+      bit [23:0]  leaf_id;
+      bit [47:0]  center;
+      bit [127:0] record;
+      group_t     group;
+      leaf_id = base_id + 24'(k);
+      for (int axis = 0; axis < 3; axis++)
+        center[16*axis +: 16] = 16'(rng.range(16'h1000, 16'hE000));
+      record = '0;
+      record[47:0] = center;
+      record[63:48] = 16'(rng.next());
+      record[79:64] = split[k] ? 16'd100 : 16'd0;
+      record[111] = 1'b1;
+      record[127:112] = leaf_id[23:8];
+      built.nodes[leaf_id] = record;
+      for (int m = 0; m < 16; m++)
+        for (int axis = 0; axis < 3; axis++)
+          group.members[48*m + 16*axis +: 16] = center[16*axis +: 16] + 16'(m < 8 ? rng.range(0, 3) : 200);
+      group.id = first_group_id + 16'(k);
+      group.root = leaf_id;
+      group.valid_mask = 16'hFFFF;
+      built.groups.push_back(group);
+      reserved_id[group.id] = 1;
+    end
+    if (!built.prepare(message))
+      fail(message);
+    return built;
+  endfunction
+
+  task automatic await_group(group_instance group, string what);
+    int waited;
+    waited = 0;
+    while (!group.ended && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!group.ended)
+      give_up($sformatf("group %04h (%s) has not ended after %0d cycles", group.id, what, waited));
+  endtask
+
+  task automatic await_asked(int lane, int slot);
+    int waited;
+    waited = 0;
+    while (slot_state[lane][slot] != SLOT_ASKED && waited < 600) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (slot_state[lane][slot] != SLOT_ASKED)
+      give_up($sformatf("lane %0d slot %0d does not ask for a group after its group ended", lane, slot));
+  endtask
+
+  // Slot 0 of lane 0 parks on leaf 2 * step + 1 and its one-record response is held. With replayed set, lane 1
+  // walks leaf 2 * step first, so that the cache holds it and lane 0's node buffer does not, and slot 1 of
+  // lane 0 is given that leaf. The response may leave from target - 2 cycles after slot 1's last descriptor flit.
+  task automatic follow_step(tree_case follow, int step, bit replayed, int target, output int latency,
+                             output int offset, output int replay_lead);
+    group_instance warm;
+    group_instance parked;
+    group_instance cached;
+    net_item       response;
+    net_item       descriptor;
+    bit [23:0]     parked_leaf;
+    longint        descriptor_end;
+    longint        body_cycle;
+    int            fetches;
+    int            waited;
+
+    // the cached leaf, walked on lane 1
+    if (replayed) begin
+      warm = make_instance(follow, 2 * step, 0);
+      answer(1, 0, warm, 2);
+      await_group(warm, "cache fill on lane 1");
+      await_asked(1, 0);
+    end
+
+    // slot 0 parked on a held response
+    parked_leaf = follow.groups[2 * step + 1].root;
+    parked = make_instance(follow, 2 * step + 1, 0);
+    withhold_fetches = 1;
+    measuring = 1;
+    answer(0, 0, parked, 2);
+    waited = 0;
+    response = null;
+    while (response == null && waited < 600) begin
+      @(negedge clk);
+      waited++;
+      response = node_item_of(parked_leaf);
+    end
+    withhold_fetches = 0;
+    measuring = 0;
+    if (response == null)
+      give_up($sformatf("lane 0 slot 0 never fetched leaf %06h", parked_leaf));
+    wait_cycles(20);
+    fetches = fetch_count_total;
+
+    // slot 1's descriptor, then the response
+    descriptor_end = cycle;
+    if (replayed) begin
+      cached = make_instance(follow, 2 * step, 1);
+      answer(0, 1, cached, 0);
+      descriptor = items[$];
+      while (item_pending(descriptor))
+        @(negedge clk);
+      descriptor_end = cycle;
+    end
+    response.withheld = 0;
+    response.ready_cycle = descriptor_end + target - 3;
+    await_group(parked, "parked on a held response");
+    if (replayed)
+      await_group(cached, "replayed from the cache");
+
+    body_cycle = measure_flit_cycle[response.measure_index];
+    latency = int'(parked.entry_cycle[0] - body_cycle);
+    offset = int'(body_cycle - descriptor_end);
+    replay_lead = replayed ? int'(parked.entry_cycle[0] - cached.entry_cycle[0]) : 0;
+
+    // slot 1's leaf must come from the cache
+    if (fetch_count_total != fetches)
+      fail($sformatf("leaf %06h was fetched for lane 0 slot 1, not replayed from the cache",
+                     follow.groups[2 * step].root));
+    await_asked(0, 0);
+    if (replayed)
+      await_asked(0, 1);
+  endtask
+
+  task automatic test_hit_follow();
+    tree_case follow;
+    bit       split[$];
+    int       step;
+    int       latency;
+    int       offset;
+    int       replay_lead;
+    int       alone;
+    int       worst;
+    int       worst_offset;
+    int       worst_entries;
+    int       followed;
+
+    split = '{0, 0};
+    for (int entries = 1; entries <= 2; entries++)
+      for (int target = 5; target <= 16; target++)
+        split = {split, entries == 2, 1'b0};
+    follow = follow_tree(split, 24'h6A0010, 16'h6A00);
+    net_case = follow;
+    policy = POLICY_HELD;
+    wait_echo();
+    start_groups(start_il_depth);
+    for (int lane = 0; lane < 2; lane++)
+      for (int slot = 0; slot < SLOTS; slot++)
+        await_asked(lane, slot);
+
+    follow_step(follow, 0, 0, 0, alone, offset, replay_lead);
+    note($sformatf("response alone: %0d cycles from the body flit to the first entry", alone));
+
+    worst = 0;
+    worst_offset = -1;
+    worst_entries = 0;
+    followed = 0;
+    step = 1;
+
+    // two aims can give one offset, because rsp_ready is high at most every other cycle
+    for (int entries = 1; entries <= 2; entries++)
+      for (int target = 5; target <= 16; target++) begin
+        follow_step(follow, step, 1, target, latency, offset, replay_lead);
+        note($sformatf("cached leaf of %0d %s, offset %0d (aimed at %0d): %0d cycles from the body flit to the first entry, %0d after the replayed group's",
+                       entries, entries == 1 ? "entry" : "entries", offset, target, latency, replay_lead));
+        if (replay_lead > 0)
+          followed++;
+        if (latency > worst) begin
+          worst = latency;
+          worst_offset = offset;
+          worst_entries = entries;
+        end
+        step++;
+      end
+
+    wait_quiet();
+    check_counters(1);
+    note($sformatf("%0d of %0d responses followed the replay, worst %0d cycles at offset %0d with a cached leaf of %0d %s",
+                   followed, step - 1, worst, worst_offset, worst_entries, worst_entries == 1 ? "entry" : "entries"));
+    $display("FIGURE alone_flit_to_il_cycles %0d", alone);
+    $display("FIGURE follow_flit_to_il_cycles %0d", worst);
+    $display("FIGURE follow_offset_cycles %0d", worst_offset);
+    if (followed == 0)
+      fail("no response followed the replay, so the case was never formed");
+    if (alone > RESPONSE_LIMIT)
+      fail($sformatf("a response alone takes %0d cycles to its first entry, over the bound of %0d", alone,
+                     RESPONSE_LIMIT));
+    if (worst > RESPONSE_LIMIT)
+      fail($sformatf("a response behind a cache replay takes %0d cycles to its first entry (offset %0d, cached leaf of %0d %s), over the bound of %0d",
+                     worst, worst_offset, worst_entries, worst_entries == 1 ? "entry" : "entries", RESPONSE_LIMIT));
   endtask
 
   task automatic test_contention();
@@ -2489,6 +2773,219 @@ module wfe_top_tb;
     check_counters(0);
   endtask
 
+  // writes cut by short core resets
+
+  // rst_n moves clear of clk edges, so that the bench samples it as the synchronizer does
+  task automatic drive_core_reset(bit level);
+    if ($realtime - last_clk_rise < 0.02 || last_clk_rise + period_ns - $realtime < 0.02)
+      #0.05;
+    rst_n = level;
+    if (level)
+      cut_rises.push_back($realtime);
+    else
+      cut_falls.push_back($realtime);
+  endtask
+
+  task automatic short_core_reset(realtime fall_time, real low_ns);
+    int samples;
+    if (fall_time > $realtime)
+      #(fall_time - $realtime);
+    drive_core_reset(0);
+    samples = low_samples;
+    #(low_ns);
+    drive_core_reset(1);
+    if (low_samples == samples)
+      fail($sformatf("the core reset of %0.2f ns at %0.2f ns was never sampled", low_ns, cut_falls[$]));
+  endtask
+
+  // A write of a value other than the reset value, with rst_n falling first_fall ns after psel rises and, for a
+  // gap of zero or more, falling again gap ns after it rises.
+  task automatic cut_trial(bit [11:0] address, real first_fall, real first_low, real gap, real second_low);
+    bit [31:0] value;
+    bit [31:0] reset_value;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    bit [31:0] answer;
+    bit [31:0] read_back;
+    bit        error;
+    bit        fell_before;
+    bit        fell_during;
+    bit        fell_early;
+    bit        fell_after;
+    int        lead;
+    realtime   start;
+    realtime   setup_time;
+    realtime   access_time;
+    realtime   done_time;
+    realtime   last_error;
+    realtime   recovery;
+    string     name;
+    string     account;
+    string     cause;
+
+    name = address == REG_CTRL ? "CTRL" : "IL_DEPTH";
+    value = address == REG_CTRL ? 1 : 5;
+    reset_value = address == REG_CTRL ? 0 : 8;
+    mask = address == REG_CTRL ? 32'h3 : 32'hF;
+    cut_falls.delete();
+    cut_rises.delete();
+    lead = 1;
+    while (first_fall + lead * PCLK_NS < 1.0)
+      lead++;
+
+    // psel rises lead falling pclk edges from here
+    @(negedge pclk);
+    start = $realtime;
+    fork
+      begin
+        repeat (lead - 1)
+          @(negedge pclk);
+        apb_access(1, address, value, answer, error);
+        done_time = apb_done_time;
+      end
+      begin
+        @(posedge psel);
+        setup_time = $realtime;
+        @(posedge penable);
+        @(posedge pclk);
+        access_time = $realtime;
+      end
+      begin
+        short_core_reset(start + lead * PCLK_NS + first_fall, first_low);
+        if (gap >= 0)
+          short_core_reset(cut_rises[$] + gap, second_low);
+      end
+    join
+
+    account = $sformatf("%s write, psel at %0.2f ns, access phase sampled at +%0.2f, ended at +%0.2f", name,
+                        setup_time, access_time - setup_time, done_time - setup_time);
+    if (error)
+      account = {account, " with pslverr; rst_n low"};
+    else
+      account = {account, " without pslverr; rst_n low"};
+    fell_before = 0;
+    fell_during = 0;
+    fell_early = 0;
+    fell_after = 0;
+    foreach (cut_falls[i]) begin
+      account = {account, $sformatf(" %0.2f to %0.2f", cut_falls[i] - setup_time, cut_rises[i] - setup_time)};
+      if (cut_falls[i] < setup_time) begin
+        fell_before = 1;
+      end else if (cut_falls[i] > done_time) begin
+        fell_after = 1;
+      end else begin
+        fell_during = 1;
+        if (cut_falls[i] < access_time)
+          fell_early = 1;
+      end
+    end
+    if (error && answer != 0)
+      fail($sformatf("write ends with pslverr and prdata %08h: %s", answer, account));
+
+    // The cut-off is the pclk edge that sampled the access phase. A fall before it is first sampled no later
+    // than the first clk edge after it, so the core registers are in reset at the third, the earliest edge at
+    // which the request can reach them. The true cut-off lies a few clk edges later.
+    if (fell_early && !error)
+      fail($sformatf("rst_n fell before the access phase was sampled, yet no pslverr: %s", account));
+
+    // pslverr after rst_n rose
+    wait_apb_up(cut_rises[$], last_error);
+    if (error && done_time > last_error)
+      last_error = done_time;
+    recovery = last_error > cut_rises[$] ? last_error - cut_rises[$] : 0;
+    if (recovery > cut_recovery_worst)
+      cut_recovery_worst = recovery;
+    if (recovery > recovery_limit * PCLK_NS)
+      fail($sformatf("accesses end with pslverr %0.1f pclk cycles after rst_n rose, the limit is %0d: %s",
+                     recovery / PCLK_NS, recovery_limit, account));
+
+    // every core reset restores the register, so only a write wholly after the resets may stay
+    expected = fell_during || fell_after || error ? reset_value : value;
+    apb_read(address, read_back);
+    if ((read_back & mask) != (expected & mask)) begin
+      if (error)
+        cause = "a write that ended with pslverr took effect";
+      else if (fell_during || fell_after)
+        cause = "a write outlived a core reset that fell after psel rose";
+      else
+        cause = "a write that ended without pslverr was lost";
+      fail($sformatf("%s reads %08h, not %08h (%s): %s", name, read_back, expected, cause, account));
+    end
+    if ((read_back & mask) != (reset_value & mask))
+      apb_write(address, reset_value);
+
+    cut_trials++;
+    if (gap >= 0)
+      cut_double_trials++;
+    if (fell_during) begin
+      if (error)
+        cut_errors++;
+      else
+        cut_undone++;
+    end else if (fell_after) begin
+      cut_after++;
+    end else begin
+      cut_before++;
+      if (error)
+        cut_before_errors++;
+    end
+
+    // the marker waits out the trial, so that no echo is in flight at the next reset
+    marker_held = 0;
+    wait_echo();
+    marker_held = 1;
+  endtask
+
+  task automatic apb_cut_sweep();
+    real   widths [7] = '{1.5, 3.0, 5.0, 7.0, 10.0, 15.0, 19.0};
+    real   second_falls [9] = '{-6.0, -2.0, 2.0, 8.0, 13.5, 14.5, 15.5, 17.0, 21.0};
+    real   falls [$];
+    int    trial;
+    string line;
+    wait_echo();
+    dispatch_enable = 0;
+    short_resets = 1;
+    marker_held = 1;
+    cycle_limit = cycle + 400000;
+
+    // One reset, falling from before psel rises to after an uncut write ends, 0.25 ns apart near the access
+    // phase. Every fall is 0.17 ns off the grid, clear of the pclk edges, which lie 5 ns apart from psel.
+    for (int quarter = -12; quarter < 228; quarter += (quarter >= 52 && quarter < 84) ? 1 : 4)
+      falls.push_back(quarter / 4.0 + 0.17);
+    trial = 0;
+    foreach (falls[f])
+      foreach (widths[w]) begin
+        cut_trial(trial % 2 ? REG_CTRL : REG_IL_DEPTH, falls[f], widths[w], -1.0, 0.0);
+        trial++;
+      end
+
+    // a second reset while the handshake after the first is under way, the write around the second
+    for (int step = 0; step < 18; step++)
+      foreach (second_falls[s]) begin
+        real first_low;
+        real second_low;
+        real gap;
+        first_low = widths[(step + s) % 7];
+        second_low = widths[(step + 3 * s + 1) % 7];
+        gap = step * 0.7 * PCLK_NS + 0.13;
+        cut_trial(trial % 2 ? REG_CTRL : REG_IL_DEPTH, second_falls[s] + 0.17 - gap - first_low, first_low, gap,
+                  second_low);
+        trial++;
+      end
+    marker_held = 0;
+
+    line = $sformatf("apb_cut: %0d trials (%0d with two resets): cut by a reset %0d with pslverr, %0d completed",
+                     cut_trials, cut_double_trials, cut_errors, cut_undone);
+    line = {line, $sformatf(" and undone; reset before psel %0d (%0d with pslverr), after the end %0d;", cut_before,
+                            cut_before_errors, cut_after)};
+    note({line, $sformatf(" last pslverr %0.1f pclk cycles after rst_n rose (limit %0d)",
+                          cut_recovery_worst / PCLK_NS, recovery_limit)});
+    if (cut_errors == 0)
+      fail("no write cut by a core reset ended with pslverr");
+    if (cut_undone == 0)
+      fail("no write cut by a core reset completed and was undone");
+  endtask
+
   // the req_ready patterns that the run is meant to make must have occurred
   function automatic void check_patterns();
     string names [7] = '{"release", "single", "full", "toggle", "burst", "held", "hold"};
@@ -2559,6 +3056,20 @@ module wfe_top_tb;
     apb_pslverr_sampled = 0;
     ready_low_cycles = 0;
     reset_end_cycle = 0;
+    reset_history = 0;
+    short_resets = 0;
+    low_samples = 0;
+    last_clk_rise = 0;
+    apb_done_time = 0;
+    marker_held = 0;
+    cut_trials = 0;
+    cut_double_trials = 0;
+    cut_errors = 0;
+    cut_undone = 0;
+    cut_before = 0;
+    cut_before_errors = 0;
+    cut_after = 0;
+    cut_recovery_worst = 0;
     group_request_since_reset = 0;
     marker_seen = 0;
     waiting_echo = 1;
@@ -2691,8 +3202,11 @@ module wfe_top_tb;
       "apb_reset": test_apb_reset();
       "invalidate": test_invalidate();
       "errors": test_errors();
+      "hit_follow": test_hit_follow();
       default: ;
     endcase
+    if (test_name == "apb_cut" || $test$plusargs("apb_cut"))
+      apb_cut_sweep();
 
     note($sformatf("%0d groups walked, %0d entries checked, %0d fetches in all", all_instances.size(),
                    entry_check_count, fetch_count_total));
