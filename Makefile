@@ -8,6 +8,7 @@ include checks/checks.mk
 include eco/eco.mk
 include checks/revision.mk
 include handoff/handoff.mk
+include tb/units.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -65,7 +66,7 @@ early-top: $(BUILD)/$(TOP)/3_4_detail.def
 # the benches run beside the layout; the checks read what the layout has built, so they follow it
 .PHONY: ci-layout
 ci: reference-check cases-check
-	$(MAKE) bench-lane bench-top ci-layout
+	$(MAKE) bench-lane bench-top bench-hit-follow ci-layout
 # the layout side runs at a lower priority, since the top bench's compile and mutants set CI's time
 ci-layout:
 	nice -n 10 $(MAKE) lane-place top-place
