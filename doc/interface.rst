@@ -47,9 +47,9 @@ Response port
 ~~~~~~~~~~~~~
 
 ``rsp_ready`` is low while the core is in reset. It comes from a
-register and the pins feed only registers, so after each transfer it is
-low for at least one cycle, and it stays low while the fill queue or the
-descriptor buffer cannot take one more flit. It never depends on a walk
+register and the pins feed only registers, so it is never high in two
+cycles running. It stays low while the fill queue or the descriptor
+buffer cannot take one more flit. It never depends on a walk
 ending. The network stop holds ``rsp_valid`` and
 ``rsp_data`` until the transfer. A flit may follow the previous one in the
 next cycle or after any number of idle cycles.
@@ -78,8 +78,9 @@ lost or repeated. The order of forming is:
 1. after each core reset, one resynchronization marker, first;
 2. node fetches, in the order their entries were taken;
 3. group requests, for each lane and slot that is free, not yet asked for,
-   with ``CTRL.run`` set, the echo received and no sweep running. Slots
-   are taken round robin.
+   with ``CTRL.run`` set, the echo received and no sweep running (a
+   pending invalidation does not hold them back). Slots are taken round
+   robin.
 
 A slot that has been asked for is not asked for again until a descriptor
 has filled it and the group has ended.
@@ -113,8 +114,9 @@ Interaction-list ports
 Each lane counts the entries it has sent and not had credited. It sends
 an entry (``il<n>_valid`` high for one cycle) only while that count is
 below ``IL_DEPTH``. Each cycle with ``il<n>_credit`` high lowers the count
-by one. A credit that arrives when the count is zero is dropped, counted in
-``ERROR.credit`` and the lane's error pulse. ``il<n>_valid`` is low while
+by one. A credit that arrives when the count is zero, with no entry sent
+in that cycle or the next, is dropped, counted in ``ERROR.credit`` and the
+lane's error pulse. ``il<n>_valid`` is low while
 the core is in reset, and the count restarts at zero after it.
 
 ``il<n>_data`` is zero from the core reset until the lane's first entry.
@@ -129,24 +131,32 @@ APB port
 
 APB3 with wait states. An access takes several ``pclk`` cycles, because it
 crosses to the core domain and back by a four-phase handshake. Every
-register lives in the core domain.
+register lives in the core domain. ``pclk`` may stop between accesses.
 
 * While the core domain is in reset, as seen in the APB domain, an access
   ends with ``pready`` and ``pslverr`` high and ``prdata`` zero, and a
-  write has no effect. An access that is in progress when the core reset
-  is seen ends in the same way. The APB domain sees the core out of reset
-  only once its request to the core is low, so an access cut by a core
-  reset, however short, always ends with ``pslverr`` and is never carried
-  out later.
-* While the APB domain is in reset ``pready`` is low. An access that is in
-  its access phase when the reset ends is carried out normally.
+  write has no effect. The APB domain sees every core reset, however
+  short, because the core domain holds its reset visible until the APB
+  domain has acknowledged it. An access that is in progress, from its
+  setup phase on, when the core reset is seen ends in the same way and is
+  never carried out later. An access that the core carried out before the
+  reset was seen in the APB domain may complete without ``pslverr``, and
+  the reset then undoes a write.
+* Accesses can end with ``pslverr`` until 15 ``pclk`` cycles after
+  ``rst_n`` rises, or after ``presetn`` rises where that is later, counting
+  only cycles in which ``pclk`` runs. A core reset while ``pclk`` is
+  stopped is seen once ``pclk`` runs again.
+* ``pready`` is low from the third ``pclk`` edge after ``presetn`` falls
+  until the third edge after it rises. An access that is in its access
+  phase when the reset ends is carried out normally.
 * Reads of unmapped addresses return zero and writes to them or to
   read-only registers are ignored, without error.
 
 Tile registers
 --------------
 
-All registers are 32 bits. Reset values apply after every core reset.
+All registers are 32 bits. Bits that the table does not list read as
+zero. Reset values apply after every core reset.
 
 ======= ================ ====== ========== =============================================
 offset  name             access reset      fields
@@ -154,7 +164,10 @@ offset  name             access reset      fields
 0x000   ``ID``           RO     0x57464531 identification
 0x004   ``CTRL``         RW     0          bit 0 ``run``: issue group requests;
                                            bit 1 ``invalidate``: write 1 to start,
-                                           reads 1 until the invalidation is done
+                                           reads 1 until the invalidation is done;
+                                           a write of 1 while one is pending or
+                                           running joins it, except in the cycle
+                                           in which it ends, when another follows
 0x008   ``STATUS``       RO     --         bit 0 tag sweep running; bit 1 echo received;
                                            bit 2 invalidation pending or running;
                                            bit 3 miss table full;
@@ -288,14 +301,18 @@ A fill word and a walker read at the node       The write takes the port; the re
 buffer in one cycle
 A record written to the index that a walker     The walker uses what it read. A stale or absent record is
 has just read                                   a miss and is fetched again.
-A credit and an entry in one cycle              Both take effect; the count moves by zero.
+A credit and an entry in one cycle              Both take effect, also with nothing outstanding before; the
+                                                count moves by zero.
 Response flits before the echo after a core     Accepted and dropped, and counted in ``DROPPED``.
 reset
 An APB access during the core reset             Ends with ``pslverr``; a write has no effect.
 An APB access during the APB reset              Held with ``pready`` low until the reset ends, then
                                                 carried out.
-An access in the first cycle after either       As above until the synchronized reset ends in the APB
-reset ends                                      domain; then it is carried out normally.
+An access in the first cycle after either       After the core reset, it ends with ``pslverr`` until the APB
+reset ends                                      domain has seen the core out of reset (*APB port*). After the
+                                                APB reset, it is held until the synchronized reset ends in
+                                                the APB domain, and then carried out normally unless a core
+                                                reset is still being acknowledged.
 =============================================== ===========================================================
 
 Timing of resets
