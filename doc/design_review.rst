@@ -159,6 +159,8 @@ of the same lane under the corrected lane limits (*Lane power and static
 drop from the sign-off*). The rows R5-1 to R5-10 rest on the checks and
 sign-off runs of *make signoff of release 1.4 at commit 5ed3f9a* at both
 grades, and on the bench runs of *Request port testbench of release 1.4*.
+The bench runs ``apb_cut`` and ``hit_follow`` in DR-4 and DR-6 are those of
+*APB access cut by a short core reset*.
 
 ======= ================================================================== ================================================ ==========
 id      fix                                                                covered by                                       state
@@ -169,12 +171,15 @@ DR-2    One event register per slot holds a miss while the table is full;  bench
         fills take two tag-port cycles a record.
 DR-3    No merge once record 0 has left the unpacker; a later miss is held bench run ``contention``; pipeline model         closed
         until the entry frees and looked up again.
-DR-4    Waiting slots read with record 0, ``OTU_COUNT`` of 8 or 4: 8 + B   bench figure ``flit_to_il_cycles`` (10); run     closed
-        cycles.                                                            record *Sizing* (12 at 4 units)
+DR-4    Waiting slots read with record 0, ``OTU_COUNT`` of 8 or 4: 8 + B   bench figure ``flit_to_il_cycles`` (10); bench   closed at 8,
+        cycles alone. A record behind a replay from the cache takes 11 at  run ``hit_follow`` (11 at 8 units) and ``make    open at 4
+        8 units and 14 at 4, so the bound is missed at 4 units.            bench-units-4`` (14 at 4 units, a listed miss)
 DR-5    Magnitude, then shift, then saturation.                            reference model check; bench run ``mirror``      closed
-DR-6    Resynchronization marker and echo; flits before the echo dropped;  bench run ``core_reset``                         closed
-        force pipelines share the reset; excess credits dropped and
-        counted.
+DR-6    Resynchronization marker and echo; flits before the echo dropped;  bench run ``core_reset``, with its ``apb_cut``    closed
+        force pipelines share the reset; excess credits dropped and        trials
+        counted. The core reset is held visible to the APB domain until
+        it is acknowledged, so an APB access that it cuts ends with
+        ``pslverr`` and is never carried out after it.
 DR-7    Tag sweep after each core reset with lookups held; clock gates     own check ``xprop`` at both levels; sign-off     closed
         enabled during reset.                                              gatesim at both levels (synthesized and final
                                                                            netlists from three random starts and all ones)
@@ -233,12 +238,12 @@ R4-12   Text fixed: the lanes face the east edge across the 9 um strip.    top f
 R5-1    No allotment over the four leaves kept every leaf 0.5 ps inside 5  ECO clock check on the placed database at SS and closed
         ps, so the new flops take one new leaf buffer under the leaves'    FF (existing flops 2.52 / 2.67 ps at most, 800
         parent, beside its sibling; the moved pulse registers take a leaf  MHz / grade); sign-off clocks
-        near their new place (plan, *Release 1.4 change*).
+        near their new place (*Skid-slice ECO of release 1.4*).
 R5-2    Both pulse registers move into the request region; ``req_ready``   request cone check (36 endpoints, farthest 37.1  closed
         reaches 36 registers, all in the port.                             / 36.2 um); sign-off slack
 R5-3    The ECO runs on each grade's base alone; each revision is made     revision sign-off frozen and own disturbance     closed
         from the new base by the unchanged revision script.                check at both grades
-R5-4    Plan corrected: the patch adds 173 cells.                          plan, *Release 1.4 change*                       closed
+R5-4    Plan corrected: the patch adds 173 cells.                          record *Skid-slice ECO of release 1.4*           closed
 R5-5    The new flops take two new scan-enable buffers.                    sign-off electrical                              closed
 R5-6    The new flops join the chains that hold the output register, so    scan shift of the final netlists (chain lengths  closed
         that those chains end within one flop of each other.               in the integration notes)

@@ -92,8 +92,9 @@ Response flits (256 bits)
 
 Bit 255 of every flit tells a header (1) from a body flit (0). A header
 starts every response and carries its kind in bits 254:253. The flits of
-one response are contiguous on the port. Responses to different requests
-may arrive in any order.
+one response are not interleaved with those of another response, and idle
+cycles may fall between them. Responses to different requests may arrive
+in any order.
 
 ======= ===================== ====================================================
 kind    response              flits
@@ -152,7 +153,8 @@ The unpacker adds the tag ``(first_id + j)[23:8]``; the level is the
 record's own. The network stop sends the full format whenever the records' levels
 differ, or any center of the block lies more than 128 below or 127 above
 the base in some axis (differences taken without wrap), so no center or
-level is ever lost.
+level is ever lost. It may send the full format for any block, and the
+header's level and base are then ignored.
 
 Group descriptor header (three members travel in it):
 
@@ -329,9 +331,9 @@ Response path
 ~~~~~~~~~~~~~
 
 The response path runs from a body flit's transfer at the west edge to the
-first interaction-list entry that one of its records produces. It takes
-8 + B cycles (10 at 8 units, 12 at 4), against the specification's bound of
-12.
+first interaction-list entry that one of its records produces. When the
+record finds stage H free it takes 8 + B cycles (10 at 8 units, 12 at 4),
+against the specification's bound of 12.
 
 ===== ================ ================================================================
 cycle place            work
@@ -346,9 +348,13 @@ cycle place            work
                        empty and a credit is held)
 ===== ================ ================================================================
 
-A second replay into the same lane waits at most B cycles for H (B when
-one record wakes both slots, B - 1 for a second record in the next cycle),
-and only the first record's entry counts for the bound.
+A replay that follows another into the same lane waits for H, at most B
+cycles (B when one record wakes both slots, B - 1 for a second record in
+the next cycle). Its entry can then take up to 8 + 2B - 1 cycles. At 8
+units that is 11, within the bound. At 4 units it is 15, and the bench run
+``hit_follow`` measures 14 for a record that reaches the lane just behind
+a replay from the cache, so the bound of 12 is missed at 4 units. The
+tile is built with 8.
 
 Fetch protocol
 --------------
@@ -404,12 +410,12 @@ Records 1 and later go to the same lanes with ``fill_slots`` zero; the
 lanes only write them to the node buffer at their own index.
 
 Every record also fills the cache. A fill reads the tag word and writes
-it with the record's tag, valid bit and updated pseudo-LRU bits (an
-existing copy of the same node is overwritten in place, else the
-pseudo-LRU victim), and writes the data macro, so it takes two tag-port
-cycles a record. Fills have priority over lookups on the tag port, and the
-replay never waits for a fill. The entry is freed when the fill of its
-last record has written the tag word. ``rsp_ready`` is withdrawn while the
+it with the record's tag, valid bit and updated pseudo-LRU bits (in the
+way of an existing copy of its node, else the lowest-numbered empty way,
+else the pseudo-LRU victim), and writes the data macro, so it takes two
+tag-port cycles a record. Fills have priority over lookups on the tag port,
+and the replay never waits for a fill. The entry is freed when the fill of
+its last record has written the tag word. ``rsp_ready`` is withdrawn while the
 fill queue cannot take the records of one more body flit.
 
 Model checking
@@ -437,8 +443,8 @@ points, which the RTL follows:
 * A lane's crossbar register takes the unpacker's word first. A cache hit
   for the same lane in that cycle is not completed, and its miss is looked
   up again. The unpacker never waits.
-* A fill overwrites an existing copy of its node, else an empty way, else
-  the pseudo-LRU victim.
+* A fill overwrites an existing copy of its node, else the lowest-numbered
+  empty way, else the pseudo-LRU victim.
 * ``rsp_ready`` is withdrawn unless the fill queue can take the records of
   the flit in the response register and of one more flit, which at three
   records a flit needs a queue of 6 records, and one flit more because
@@ -486,17 +492,33 @@ While the core domain is in reset, ``rsp_ready``, ``req_valid`` and every
 ``il*_valid`` are low, and APB accesses end with ``pslverr``. The miss
 table, event registers, slot states, lanes (valid bits, stacks, queues and
 credit counters), configuration and counters return to their reset
-values. The cache tags are not reset by the flops: after the reset the
-top sweeps the 256 tag words (about 256 cycles, 320 ns) and holds lookups
-until the sweep ends.
+values. The cache tags are not reset by the flops. After the reset the
+top sweeps the 256 tag words and holds lookups until the sweep ends. The
+sweep writes one tag word a cycle and ends 256 cycles after the core reset
+ends.
+
+The core domain shows its reset to the APB domain on a level of its own.
+It raises the level in reset and holds it until the APB domain returns it
+through a second two-flop synchronizer. While the APB domain sees the
+level high, it ends every access with ``pslverr``, including one whose
+setup phase it saw the level in. It cuts a request in progress in the
+cycle in which it returns the level. The core domain takes requests only
+after it has seen the returned level fall again, so it never takes a
+request that the APB domain raised before it saw the reset. A reset that
+comes after the level has fallen, while the returned level is still high,
+is held as pending and raises the level again once the returned level
+falls. These two registers are set by the reset rather than cleared by it.
+An access can therefore end with ``pslverr`` until 11 ``pclk`` and 11
+``clk`` cycles after the reset, plus the two cycles of the access. This
+is at most 15 ``pclk`` cycles.
 
 The first request after a core reset is a resynchronization marker. Every
 flit that arrives before its echo is accepted and dropped (and counted),
 so no answer to a request made before the reset is used. Group requests
 start after the echo, the sweep, and ``CTRL.run`` = 1. The force pipelines
 share the core reset, and each lane's credit count restarts with nothing
-outstanding. A credit that arrives with nothing outstanding is dropped and
-counted as an error.
+outstanding. A credit that arrives with nothing outstanding, and no entry
+sent in that cycle or the next, is dropped and counted as an error.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -789,18 +811,16 @@ adders go from -58.6 ps to +36.8 ps in the flow's timing and the lane to
 was signed off at all four configurations in *make signoff of release 1.3 at
 commit 43bc853*.
 
-Release 1.4 change
-------------------
+Request port skid register
+--------------------------
 
-From release 1.4 the request port holds a skid register behind its output
-register, so that ``req_ready`` reaches no state outside the port. Before
-it, ``req_ready`` enabled the output register and, through
-``fetch_taken``, the group choice and the marker, the miss table's queue and
-entry states and the request port's slot states: 101 endpoints, and the
-top's worst setup path at 800 MHz (+150.8 ps to
-``u_miss.queue_count[3]``, *make signoff of release 1.3 at commit
-43bc853*). The behaviour at the pins is given in *Rockrose-WFE tile:
-interface*, section *Request port*.
+The request port holds a skid register behind its output register, so that
+``req_ready`` reaches no state outside the port. Without it, ``req_ready``
+would enable the output register and, through ``fetch_taken``, the group
+choice and the marker, the miss table's queue and entry states and the
+request port's slot states: 101 endpoints, which held the top's worst
+setup path at 800 MHz in release 1.3. The behaviour at the pins is given in
+*Rockrose-WFE tile: interface*, section *Request port*.
 
 The skid register holds a request's meaningful bits, ``req_data[63:32]``
 (kind, and entry, first ID and count, or slot), and a valid bit. The
@@ -810,135 +830,15 @@ request if that is full, else a newly formed one. A request formed while
 the output register holds is kept in the skid register. Forming takes a
 beat only while ``!(req_valid & skid_valid)``, which is a function of
 registers. The two pulse registers (``fetch_pulse``, ``group_pulse``)
-still count transfers one cycle later and take ``req_ready`` too. The
-32 constant bits of ``req_data`` clear whenever a beat may be formed, as
-the logic that the patch reuses gives them, so ``req_ready`` reaches 36
-registers: ``req_valid``, ``req_data[63:32]``, ``skid_valid`` and the two
-pulse registers, all in the request port.
+still count transfers one cycle later and take ``req_ready`` too. The 32
+constant bits of ``req_data`` clear whenever a beat may be formed, so
+``req_ready`` reaches 36 registers: ``req_valid``, ``req_data[63:32]``,
+``skid_valid`` and the two pulse registers, all in the request port. The
+project's cone check holds it to them.
 
-The change is made as an ECO on release 1.3's routed base top of each
-grade, not by a new implementation. The lanes do not change.
-
-Base and patch
-~~~~~~~~~~~~~~
-
-The pre-ECO top is release 1.3's, built by the flow from release 1.3's RTL,
-which the build takes from its commit (43bc853) with ``git archive`` into
-the build folder. The tree holds only the new RTL. The change of ``u_req``
-is written once, as a netlist patch (``eco/skid/request_skid.eco``) that
-names existing logic only by the request port's registers, the core reset
-synchronizer and the ``req_ready`` port. The existing logic that computes
-each output register bit's next state when it loads is fed with
-``!skid_valid`` in place of ``req_ready``, so it now loads when forming is
-allowed, and its next states become the offered beat. The new cells steer
-the offered beat into the output register or the skid register.
-``eco/skid/patch.py`` applies the patch to release 1.3's synthesized
-netlist, which gives the synthesized netlist that each configuration names,
-and writes the same edits for the routed database, with the scan flop
-(``SDFHx1``) for each new flop.
-
-The patch adds 173 cells: 33 flops, 32 two-way (``AO22``) and 33 three-way
-(``AO222``) multiplexers, 66 inverters for the flops' inverted outputs and
-nine gates of control. It removes the cells that fed the old inputs of the
-pulse registers (2 in the synthesized netlist, and 6 at 800 MHz and 8 in the
-grade in the routed database, where repair buffers stood between them).
-The stage then adds two scan-enable buffers, one clock leaf buffer and the
-buffers of its timing repair.
-
-Placement
-~~~~~~~~~
-
-The new cells start at their partner in the output register (a skid flop)
-or at the centre of the placed cells that they share a net with, inside
-the request registers' region, and are legalized there with every other
-cell locked. Lane 3's register region overlaps the request region east of
-x = 57.08 um, and no new or moved cell lies there. The two pulse registers
-move from about 77 and 137 um north of the region to the output register's
-valid bit. No macro, pin, power-grid shape, tap or existing clock buffer
-moves, and the base's cells stay locked through the repair as well.
-
-Clock
-~~~~~
-
-Every existing flop's clock arrival must stay within 5 ps of the base's at
-SS and FF. The new flops were first shared over the four leaves that clock
-the output register, in inverse proportion to each leaf's change per new
-sink, then corrected one flop at a time against the limit less 0.5 ps for
-the check's own session. With all 33 new flops on one leaf the leaves move
-by 11.4 to 28.8 ps (800 MHz) and 11.2 to 20.1 ps (grade), and the best
-share still moved a leaf by 4.55 to 5.01 ps (800 MHz) and 4.44 to 6.53 ps
-(grade), which leaves no margin. The new flops therefore take one new leaf
-buffer, a ``BUFx8`` under the parent of the output register's leaves
-(``clknet_6_0__f_clk`` at 800 MHz, ``clknet_7_0__f_clk`` in the grade),
-placed beside the sibling leaf buffer nearest the new flops, so that the
-parent's wire grows by little more than one input. Only that parent's load
-changes, and its other leaves move by at most 1.85 ps (800 MHz) and 1.65 ps
-(grade) in the ECO's own session.
-
-The two pulse registers leave their old leaves, which would otherwise
-reach 80 um and more south to them, and whose other flops then move by
-1.61 ps (800 MHz) and 1.90 ps (grade). Each takes the leaf within 80 um of
-its new place whose arrival there is nearest its base arrival at SS and FF;
-the new leaf buffer at each of six sizes was tried for both as well. At
-800 MHz both take ``clknet_leaf_14_clk`` and arrive within 1.04 ps of their
-base arrivals. In the grade no leaf comes nearer than 8.11 ps
-(``fetch_pulse``) and 9.23 ps (``group_pulse``), both at FF on
-``clknet_leaf_73_clk``, against 10.65 ps at best on the new leaf buffer,
-because their base leaves lie on northern branches of the tree that
-arrive earlier at FF than any branch over the request port. Their own
-arrivals are therefore listed rather than held to 5 ps, since every path
-of theirs is timed and repaired anew. The project's ECO clock check
-compares every other existing flop on the placed database, before
-routing, with the base at SS and FF, each corner in a session of its own.
-
-Scan
-~~~~
-
-The new flops join the chains that hold the output register: three top
-chains at 800 MHz (with 39, 21 and 5 of its flops) and two in the grade (41
-and 24). Each new flop goes in right after a register of the output
-register, its own partner where that chain has room, so that those chains
-end as nearly equal as the count allows: 1,269, 1,268 and 1,268 flops at
-800 MHz (from 1,258, 1,258 and 1,256), 1,275 and 1,274 in the grade (from
-1,258 each), against 1,256 for the grade's third top chain. The
-scan-enable leaves over the output register already drive 24 sinks, the
-stitching's limit, so the new flops take two new scan-enable buffers of
-their own, under the parent that most of their partners' buffers hang on.
-The chain lengths are given in the integration notes, section *Scan*.
-
-Timing and routing
-~~~~~~~~~~~~~~~~~~
-
-After the placed database is written, the stage times the whole top on the
-global routes and repairs design rules, setup and hold on the ECO's nets
-and on the flops of every leaf whose clock the new sinks moved. Every other
-net and cell is held by dont-touch, and the base's cells stay locked in
-place. Global and detailed routing are incremental: only the nets whose
-pins changed lose their wires.
-
-``req_ready`` now reaches every bit of both registers through the select
-logic (33 loads on each select), and the skid valid bit and the pulse
-registers through one gate. The first repair put its hold delay for those
-short paths on ``req_ready``'s trunk, ahead of the select logic, and left
-the select nets on serial buffer chains, which took ``req_ready`` from
-+146.4 ps to +87.1 ps in the grade (the project's timing of the final
-databases). The stage therefore puts one delay cell (``HB2xp67``) in front
-of each of those three registers' ``D`` pins before the hold repair, and
-repairs setup on the ECO's nets to 200 ps of slack, so that the select logic
-is sized and buffered as a tree.
-
-Proofs
-~~~~~~
-
-The patched synthesized netlist is proven equivalent to the new RTL in
-functional mode (``make skid-equivalence``). The sign-off's ``equiv`` and
-``rtl`` checks then compare the ECO'd final netlist with the patched
-netlist and with the new RTL, and ``frozen`` compares it with release 1.3's
-routed top. That proof does not see the restitched chains, so the scan
-shift is simulated on the ECO's final netlist. The project's cone check
-shows that ``req_ready`` reaches only the port's output, skid and pulse
-registers in the ECO's netlist, and fails on release 1.3's.
-
-Each revision is then made from its grade's new base by the revision's own
-unchanged script, so that a revision still differs from its base only by
-the request pins and their buffers.
+Release 1.4 added the skid register as an ECO on release 1.3's routed tops
+(``eco/skid/``, which runs at commit 5ed3f9a, and the record *Skid-slice
+ECO of release 1.4*). From release 1.5 both grades build the top from the
+RTL, which holds the skid register and the APB port's reset handshake
+(*Core reset alone*), and each revision is made from its grade's base by
+the revision's own script.
