@@ -55,7 +55,7 @@ set centre [expr {$centre / [llength $buffers]}]
 set span [expr {($request_port_count - 1) * $request_pin_pitch}]
 set first_x [expr {max($request_pin_edge_margin, $centre - $span / 2)}]
 set first_x [expr {min($first_x, $die_width / 3 - $request_pin_edge_margin - $span)}]
-# a speed grade keeps its release's revised pins
+# revised pins fixed by the settings
 if {[info exists request_pin_first_x]} {
     set first_x $request_pin_first_x
 }

@@ -70,6 +70,9 @@ PNR_LEFS_$(LANE) := $(CELL_LEFS) $(SRAM_LEFS)
 PNR_LEFS_$(TOP) := $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)
 FOLDER_$(LANE) := lane
 FOLDER_$(TOP) := top
+# files that a level's settings read
+SETTINGS_FILES_$(LANE) :=
+SETTINGS_FILES_$(TOP) := flow/top/wfe_top.pins
 VIEWS_$(LANE) :=
 VIEWS_$(TOP) := $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB)
 GDS_$(LANE) := $(CELL_GDS)
@@ -108,7 +111,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/keys/$(2)
 	$(if $(filter 4_% 5_% 6_%,$(filter-out 4_1_%,$(2))),CLOCK_TREE_BUILT=1) \
 	$$(call layout,$(4),$(BUILD)/$(1)/logs/$(2).log)
 $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb ;
-$(BUILD)/$(1)/keys/$(2): $(patsubst %.odb,%.def,$(3)) $(4) flow/common/setup.tcl flow/$(FOLDER_$(1))/settings.tcl tools/layout_options.tcl $(SDC_FILES_$(1)) $(VIEWS_$(1)) $(GRADE_FILES) FORCE
+$(BUILD)/$(1)/keys/$(2): $(patsubst %.odb,%.def,$(3)) $(4) flow/common/setup.tcl flow/$(FOLDER_$(1))/settings.tcl $(SETTINGS_FILES_$(1)) tools/layout_options.tcl $(SDC_FILES_$(1)) $(VIEWS_$(1)) $(GRADE_FILES) FORCE
 	$$(content_key)
 endef
 

@@ -52,7 +52,7 @@ foreach lane [lanes] {
     set_io_pin_constraint -pin_names [ports il${index}_data*] -group -order
 }
 
-# a speed grade places every pin where its release has it (pin_file), else the pin placer does
+# every pin from the pin file where the settings name one, else the pin placer
 if {[info exists pin_file]} {
     source flow/common/pin_file.tcl
     place_pins_from_file $pin_file

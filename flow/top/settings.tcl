@@ -36,6 +36,10 @@ set chain_direction {y high}
 set chain_column_width 3.0
 set asynchronous_ports {rst_n presetn}
 
+# Every pin where release 1.2 has it, so that each release drops into the same chip floorplan. The pin placer follows
+# the netlist: on a new netlist it moved 370 of the top's 954 signal pins, rsp_valid and rsp_ready by 25 um.
+set pin_file flow/top/wfe_top.pins
+
 # scan enable tree
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_root_buffer BUFx12f_ASAP7_75t_L

@@ -3,7 +3,7 @@
 # any of the release's targets on the grade. The outlines, macro places, pins and clock structure are the release's.
 BUILD ?= build/900
 GRADE_SUFFIX := _900
-GRADE_FILES := grade/900/grade.mk grade/900/settings.tcl grade/900/pins/wfe_lane.pins grade/900/pins/wfe_top.pins
+GRADE_FILES := grade/900/grade.mk grade/900/settings.tcl grade/900/pins/wfe_lane.pins
 
 # constraints: the release's functional ones with the core clock at 1111 ps, and the top's shift mode with its crossings
 # bounded by that period; the lane's shift mode is unchanged

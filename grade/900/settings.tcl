@@ -13,13 +13,12 @@ if {$level eq "wfe_lane"} {
     set core_size {124.96 61.56}
 }
 
-# 2_4 pins: every pin where release 1.2 has it, so that the grade drops into the same chip floorplan. The pin placer
-# follows the netlist, and on the grade's netlist it moved 279 of the lane's 322 pins and 871 of the top's 956.
-set pin_file grade/900/pins/$level.pins
-
-# revision (eco/top.tcl): the revised request pins where release 1.2's revision has them, from x = 8.076 um, rather
-# than centred on the port buffers, which stand beside the west-edge pins in the grade's base
-set request_pin_first_x 8.076
+# 2_4 pins: every pin of the lane where release 1.2 has it, so that the grade drops into the same chip floorplan. The pin
+# placer follows the netlist, and on the grade's netlist it moved 279 of the lane's 322 pins. The top's pins come from
+# its own settings at both grades.
+if {$level eq "wfe_lane"} {
+    set pin_file grade/900/pins/wfe_lane.pins
+}
 
 # 4_2 and 5_1 repair: the lane repairs hold to 15 ps rather than 10. With the release's pins the grade lane's final hold
 # at FF came to +4.4 ps in the flow's timing, and the loss from the last repair to sign-off reaches 10 ps (record
