@@ -8,19 +8,24 @@ It contains its four walk lanes (``wfe_lane``, instances ``u_lane0`` to
 the top's outline. The ports and registers are specified in *Rockrose-WFE
 tile: interface*, and the floorplan and budgets are derived in
 *Rockrose-WFE tile: implementation plan*. These notes give what chip
-integration reads from the built views of release 1.2. They cover two
-revisions. The base is the routed tile of commit acdb07c, with each lane's
+integration reads from the built views of release 1.5. They cover two
+revisions. The base is built by the flow from the RTL, with each lane's
 node buffer in two banks. The revision (ECO) moves the request pins to the
 south edge and raises two port budgets. Its lanes are copies of the base's,
 unchanged.
 
 Each figure below names the view or run that it was read from. The views
 are those that ``make handoff`` writes to ``build/handoff/base/`` and
-``build/handoff/eco/``, as built in *make signoff of release 1.2 at commit
-acdb07c*. Release 1.2's base is laid out exactly as release 1.1's (commit
-cce7ac9), and its revision differs in the places of the 66 request port
-buffers alone. Release 1.0's views (a 252.018 x 378 um top) are described by
-this document at commit f3e2549.
+``build/handoff/eco/``. Release 1.5 has not been signed off yet. Its pin,
+scan and revision figures were read from its layout build at both grades
+(the final DEFs and the project's own checks). The figures of timing, clock
+latency, static drop and power are still those of earlier releases' views
+and sign-off runs, whose tops were earlier layouts, and each names its
+release. They stand until release 1.5's sign-off run replaces them. The
+revision differs from its base in the places of the 66 request port
+buffers alone (66 of the top's 30,640 instances at 800 MHz, 0.215%, in the
+revision's disturbance check). Release 1.0's views (a 252.018 x 378 um top)
+are described by this document at commit f3e2549.
 
 Views
 -----
@@ -99,10 +104,11 @@ signal pins and the lane 320. The port reading of the base found the same
 names and directions in the RTL, the LEF, the three Liberty views and the
 final netlist of each level (see *Port reading* below).
 
-Pins of the top by edge, from the port reading of the base's LEF
-(``--sides``). Positions are the span of a group's pin centres along the
-edge, in um, from the west end of the north and south edges and from the
-south end of the east and west edges.
+Pins of the top by edge, the same at both grades and in every release
+since 1.2, from the port reading of the base's LEF (``--sides``). Positions
+are the span of a group's pin centres along the edge, in um, from the west
+end of the north and south edges and from the south end of the east and
+west edges.
 
 ===== ===== ===== =========================================== =====================================
 edge  layer pins  base                                        revision
@@ -170,10 +176,11 @@ their paths timed. The resets are bounded by ``set_max_delay 1250
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded
 with 5 fF in the SDC.
 
-In the written SDC the reference registers are
+In release 1.2's written SDC the reference registers were
 ``u_req.req_data[27]$_SDFFE_PP0P_/CLK`` for ``clk`` and
 ``u_apb.access_write_data[3]$_DFFE_PP_/CLK`` for ``pclk``, in both modes of
-both revisions, since the revision keeps the base's clock tree.
+both revisions, since the revision keeps the base's clock tree. Release
+1.5's new clock tree can choose others.
 
 The lane's budgets are the project's own, derived from the top's, and
 apply inside the tile.
@@ -212,9 +219,9 @@ bounded by ``set_max_delay 1250 -ignore_clock_latency`` in both directions,
 and their hold is not checked. A chip-level tool must keep the two clocks
 asynchronous to each other.
 
-The clock latency in the timing model, read from the written Liberty as
-the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock
-pin (rising edge, 0 ps input transition), in ps:
+The clock latency in release 1.2's timing model, read from the written
+Liberty as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+the clock pin (rising edge, 0 ps input transition), in ps:
 
 ======================= ============= ============= =============
 arc                     slow          typical       fast
@@ -225,13 +232,13 @@ lane ``clk``, min / max 116.1 / 166.8 87.5 / 126.0  71.3 / 103.9
 ======================= ============= ============= =============
 
 At the largest tabulated input transition the top's ``clk`` latency at slow
-is 261.7 / 347.4 ps. The revision's slow model gives 104.8 ps at the lanes'
-clock pins to 334.7 ps at the latest register (its latency report). Its
-clock tree is the base's, and the revision's clock arrivals are within
-0.27 ps (slow) and 0.17 ps (fast) of the base at every flop and macro clock
-pin (*make signoff of release 1.2 at commit acdb07c*). Its request port
-buffers stand 1.3 to 1.5 um from their pins (*Request port buffers beside
-their pins*).
+is 261.7 / 347.4 ps. Release 1.2's revision slow model gives 104.8 ps at
+the lanes' clock pins to 334.7 ps at the latest register (its latency
+report), and its request port buffers stood 1.3 to 1.5 um from their pins
+(*Request port buffers beside their pins*). The revision's clock tree is
+the base's. In release 1.5 its clock arrivals are within 0.37 ps (slow) and
+0.25 ps (fast) of the base at every flop and macro clock pin at 800 MHz
+(the revision's clock check).
 
 Resets
 ------
@@ -247,6 +254,18 @@ edge after it rises, and each lane one cycle later than the top
 (*Rockrose-WFE tile: interface*, section *Timing of resets*). The APB
 domain behaves alike on ``pclk``.
 
+The core domain holds each of its resets visible to the APB domain on a
+level (``u_apb.down``) until the APB domain returns it
+(``u_apb.down_acknowledge``), each through a two-flop synchronizer, so the
+APB domain sees every core reset, however short. An access in progress
+when the reset is seen ends with ``pslverr`` and is never carried out
+later. APB accesses can end with ``pslverr`` until 15 ``pclk`` cycles
+after ``rst_n`` rises, or after ``presetn`` rises where that is later,
+counting only cycles in which ``pclk`` runs (*Rockrose-WFE tile:
+interface*, section *APB port*). Software must therefore expect
+``pslverr`` on its first accesses after a core reset, and can read ``ID``
+until a read ends without it, as the testbench does.
+
 The outputs while the core is in reset and the behaviour of each domain's
 reset alone are given in *Rockrose-WFE tile: implementation plan*, section
 *Clocks, resets and modes*.
@@ -259,33 +278,34 @@ with ``scan_en`` high in shift mode and held low in functional mode. The
 chains come from the flow settings (``chains {pclk 1 clk 3}`` at the top,
 ``{clk 2}`` in each lane) and are listed as inserted ports held by
 ``scan_en = 0`` in the sign-off configuration of both levels. Lengths are
-those of the flow's scan stitching. The lane chains' route through the top
-was read from the routed top database by tracing each lane scan pin to the
-top's ports.
+those of the flow's scan stitching in release 1.5, the same at both grades,
+as the scan checks of its build read them. The lane chains' route through
+the top was read from the routed top database by tracing each lane scan
+pin to the top's ports.
 
-============ ====== ======= ====================================================
-chain        clock  flops   path
-============ ====== ======= ====================================================
-0            pclk   63      top, ``scan_in[0]`` to ``scan_out[0]``
-1            clk    1,269   top
-2            clk    1,268   top
-3            clk    1,268   top
-4, 6, 8, 10  clk    2,245   lane n = 0 to 3, its chain 0
-5, 7, 9, 11  clk    2,244   lane n = 0 to 3, its chain 1
-============ ====== ======= ====================================================
+============ ====== ======= ======= ============================================
+chain        clock  flops   inverts path
+============ ====== ======= ======= ============================================
+0            pclk   65      yes     top, ``scan_in[0]`` to ``scan_out[0]``
+1            clk    1,270   no      top
+2            clk    1,270   no      top
+3            clk    1,269   yes     top
+4, 6, 8, 10  clk    2,245   yes     lane n = 0 to 3, its chain 0
+5, 7, 9, 11  clk    2,244   no      lane n = 0 to 3, its chain 1
+============ ====== ======= ======= ============================================
 
 Chain 4+2n+k enters at top ``scan_in[4+2n+k]``, runs through lane n's
 ``scan_in[k]`` and ``scan_out[k]``, and leaves at top
 ``scan_out[4+2n+k]``.
 
-The top holds 3,868 scan flops and each lane 4,489 (``SDFH`` cells in the
-final netlists), 21,824 in all, which agrees with the chain lengths. From
-release 1.4 the skid register's 33 flops lie in the top chains 1 to 3,
-which release 1.3 had at 1,258, 1,258 and 1,256 flops. In the 900 MHz
-grade they lie in chains 1 and 2, which hold 1,275 and 1,274 flops (1,258
-each in release 1.3), and chain 3 keeps 1,256.
-ASAP7's scan flop has only an inverted output, so every chain inverts.
-Each chain stays in one clock domain.
+The top holds 3,874 scan flops and each lane 4,489 (``SDFH`` cells in the
+final netlists), 21,830 in all, which agrees with the chain lengths. The
+request port's skid register (33 flops) is stitched into the top's chains
+1 to 3 with the rest of the top's core flops. The first stages of the
+top's six two-flop synchronizers are on its chains too, and none ends a
+chain. ASAP7's scan flop has only an inverted output, so a chain of odd
+length inverts (the scan shift check). Each chain stays in one clock
+domain.
 
 Supplies
 --------
@@ -307,13 +327,13 @@ because the abstract blocks M1 to M7.
 The specification's 3% static IR drop is shared as 1.5% for the top and
 1.5% for the lane, because their drops add (``ir_drop_pct`` in each
 level's sign-off limits). The lane's worst rail dropped 0.49% (``VDD``;
-``VSS`` 0.45%) and the top's 0.77% (``VDD``; ``VSS`` 0.48%) in the sign-off
-of both revisions, so the two add to 1.26%. The lane's workload power is
-24.22 mW, and the top counts each lane with that figure of the lane's own
-run, for 142.1 mW in all. The drops were computed with the specification's
-macro powers of 6 mW for each 256x128 SRAM, 4 mW for each 256x64 bank and
-1.5 mW for each 32x46 SRAM, added to the SRAMs' Liberty power, with ideal
-supplies at the level's own pins.
+``VSS`` 0.45%) and the top's 0.77% (``VDD``; ``VSS`` 0.48%) in release
+1.2's sign-off of both revisions, so the two add to 1.26%. The lane's
+workload power there is 24.22 mW, and the top counts each lane with that
+figure of the lane's own run, for 142.1 mW in all. The drops were computed
+with the specification's macro powers of 6 mW for each 256x128 SRAM, 4 mW
+for each 256x64 bank and 1.5 mW for each 32x46 SRAM, added to the SRAMs'
+Liberty power, with ideal supplies at the level's own pins.
 
 Port reading
 ------------
@@ -335,9 +355,11 @@ level's report is missing, when it judged another design, or when the
 GDS it judged is not the one handed off. A report of any verdict is
 handed on as it stands, and ``MANIFEST.rst`` lists each verdict.
 
-Every level of both revisions gave SIGNOFF PASS, and the pending list is
-empty, so the handed-off tile is signed off. The verdicts are those of
-*make signoff of release 1.2 at commit acdb07c*.
+Release 1.5 has not been signed off yet, and no earlier verdict covers
+its new tops. In release 1.2 every level of both revisions gave SIGNOFF
+PASS with an empty pending list (*make signoff of release 1.2 at commit
+acdb07c*), and so did every level of both grades in release 1.4 (*make
+signoff of release 1.4 at commit 5ed3f9a*).
 
 Not read
 --------
@@ -345,7 +367,8 @@ Not read
 No separate typical-corner extraction exists, crosstalk was not analysed,
 and the timing model's handling of the clock crossings was not checked.
 The revision's timing models were not compared with the base's line by
-line.
+line. Release 1.5's hand-off views have not been built yet, so its port
+reading, timing models and written SDC were not read.
 
 900 MHz grade
 -------------
@@ -353,46 +376,52 @@ line.
 Release 1.3 adds a 900 MHz grade of the same tile. ``make signoff-900``
 writes its views to ``build/900/handoff/base/`` and
 ``build/900/handoff/eco/``, with the same files and manifest as above. For
-chip integration the grade differs from the release in timing alone:
+chip integration the grade differs from the release in timing:
 
 * Outline, macro places and every pin of the lane, the top and the revised
   top are release 1.2's, in name, layer, box and status (the grade places
   its pins from files written from release 1.2's routed layouts; the final
-  DEFs were compared pin by pin). The grade drops into the same chip
-  floorplan in both revisions.
+  DEFs were compared pin by pin). From release 1.5 the top of the
+  release places its pins from the same file.
 * The core clock is 1,111 ps in function mode. The port budgets are the
   same in ps, so each leaves less time inside the tile (implementation
   plan, *900 MHz grade*). The crossings between ``clk`` and ``pclk`` and the
   asynchronous resets are bounded by ``set_max_delay 1111`` in both modes.
 * The macro powers of the limits scale by 9/8 with the clock. The lane
   draws 27.28 mW at the workload and the tile 159.9 mW, against 24.22 and
-  142.1 mW at 800 MHz (the sign-off's power, an estimate).
+  142.1 mW at 800 MHz (the sign-off's power in release 1.3, an estimate).
 
-The grade is signed off in release 1.3: in *make signoff of release 1.3 at
-commit 43bc853* its four configurations gave SIGNOFF PASS, its own checks
-passed, and both manifests read ``PASS tree: clean checkout of commit
-43bc853``. Its views are for integration as the release's are, with the
-differences above.
+The grade was first signed off in release 1.3: in *make signoff of release
+1.3 at commit 43bc853* its four configurations gave SIGNOFF PASS, its own
+checks passed, and both manifests read ``PASS tree: clean checkout of
+commit 43bc853``. Its views are for integration as the release's are, with
+the differences above.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is release 1.3's routed tops, at both grades and in both
-revisions, with a skid register added to the request port by an ECO
-(implementation plan, *Release 1.4 change*). For chip integration:
+Release 1.5 builds the top of both grades from the RTL by the flow, in
+place of release 1.4's tops, which were release 1.3's routed tops with the
+skid register added by an ECO. The lanes are release 1.4's, and each
+revision is made from its grade's new base by the same revision script.
+For chip integration:
 
-* The outline, macro places, pins and the lanes are release 1.3's. The
-  sign-off's ``frozen`` check compares each ECO'd base top with release
-  1.3's routed top and keeps its ports, pins, pin order, outline, clock
-  tree and placement, except for the skid register's flops, their leaf
-  buffer, the two moved pulse registers and the cells that the patch
-  removes.
-* The request port keeps its valid/ready protocol. It may form one more
-  request after ``req_ready`` falls and hold it behind the presented one,
-  and ``req_ready`` now reaches only the port's own registers (*Rockrose-WFE
-  tile: interface*, section *Request port*). Its input budget of 600 ps is
-  unchanged.
-* The top's scan chains 1 to 3 are longer by the skid register's 33 flops
-  (section *Scan*).
-* ``make handoff`` writes the views of both revisions from the ECO'd tops,
+* The APB port sees every core reset, however short. An access that the
+  reset cuts ends with ``pslverr`` and is never carried out later, and
+  accesses can end with ``pslverr`` for a short window after the reset,
+  given in section *Resets*.
+* The request port behaves as in release 1.4. It may form one more request
+  after ``req_ready`` falls and hold it in its skid register behind the
+  presented one, and ``req_ready`` reaches only the port's own registers
+  (*Rockrose-WFE tile: interface*, section *Request port*). Its input
+  budget of 600 ps is unchanged.
+* The outline, macro places, lanes and every pin are release 1.4's at
+  both grades. The top places its pins from a file written from release
+  1.2's routed top, and the revision fixes its request pins from x = 8.076
+  um, since the pin placer would follow the new netlist.
+* The top's scan chains have new lengths (section *Scan*).
+* The base tops are new implementations, so their sign-off has no
+  ``frozen`` check. Each revision's ``frozen`` check compares it with its
+  own grade's base.
+* ``make handoff`` writes the views of both revisions from the new tops,
   as above.

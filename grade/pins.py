@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write a pin file: every signal pin of a routed DEF as its layer and absolute box, in microns.
 
-A speed grade places its pins from such a file, so that it keeps its release's boundary exactly
-(flow/common/pin_file.tcl reads it in the pins stage).
+The top at both grades and the grade's lane place their pins from such a file, so that they keep
+release 1.2's boundary exactly (flow/common/pin_file.tcl reads it in the pins stage).
 """
 import re
 import sys
