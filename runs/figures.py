@@ -16,6 +16,8 @@ def main():
     parser.add_argument("runs", help="folder that holds one sign-off run folder per configuration")
     parser.add_argument("csv")
     parser.add_argument("names", nargs="+")
+    parser.add_argument("--keep", action="append", default=[], metavar="FIGURE",
+                        help="keep this figure's rows as they are, for runs that did not judge it in full")
     options = parser.parse_args()
 
     rows = []
@@ -27,14 +29,14 @@ def main():
         figures = json.loads(report.read_text())["figures"]
         for figure in FIGURES:
             value = figures.get(figure)
-            if value is not None:
+            if value is not None and figure not in options.keep:
                 rows.append((name, figure, f"{round(value, 6):g}"))
 
     kept = []
     if Path(options.csv).exists():
         with open(options.csv, newline="") as file:
             kept = [tuple(row) for row in csv.reader(file)][1:]
-    kept = [row for row in kept if row[0] not in options.names]
+    kept = [row for row in kept if row[0] not in options.names or row[1] in options.keep]
     rows = sorted(kept + rows, key=lambda row: row[0])
 
     with open(options.csv, "w", newline="") as file:
