@@ -524,11 +524,13 @@ APB reset alone
 ~~~~~~~~~~~~~~~
 
 While the APB domain alone is in reset, the core keeps walking with its
-configuration. ``pready`` is low. The crossing between the domains is a
-four-phase request and acknowledge handshake, so a reset of either side
-returns both sides to idle: the core side drops its acknowledge when the
-request falls, and the APB side starts no access until the acknowledge is
-low.
+configuration, and ``pready`` is low (*Rockrose-WFE tile: interface*,
+*APB port*). An APB reset clears the returned reset level, so a core reset
+still being acknowledged is acknowledged again once the APB reset ends.
+The crossing between the domains is a four-phase request and acknowledge
+handshake, so a reset of either side returns both sides to idle: the core
+side drops its acknowledge when the request falls, and the APB side starts
+no access until the acknowledge is low.
 
 Scan
 ~~~~

@@ -8,85 +8,48 @@ interaction lists to four force pipelines. Four hardened walk lanes
 macros) sit under a shared top (`wfe_top`: response unpacker, 8-entry miss
 table, 1,024-node four-way cache in five 256x128 macros, crossbar, request
 port and APB registers). It is built in ASAP7 at 800 MHz, and as a 900 MHz
-grade of the same design. From release 1.4 the request port holds a skid
-register behind its output register, added as an ECO on release 1.3's
-routed tops.
+grade of the same design.
 
 <img src="runs/wfe_top_layout.png" alt="wfe_top routed, the four lanes on the east side" width="200">
 <img src="runs/wfe_lane_layout.png" alt="wfe_lane routed, the two node buffer banks at the west edge" width="360">
 
-The 900 MHz grade (the clean run of release 1.4 on commit 5ed3f9a):
+The 900 MHz grade (the clean run of release 1.5 on commit 2782631):
 
 <img src="runs/wfe_top_900_layout.png" alt="wfe_top of the 900 MHz grade, routed" width="200">
 <img src="runs/wfe_lane_900_layout.png" alt="wfe_lane of the 900 MHz grade, routed" width="360">
 
-**Status.** Release 1.4 (commit 5ed3f9a) is release 1.3's layouts with the
-request port's skid-slice ECO. On a clean checkout of commit 5ed3f9a with
-an empty build folder, one `make signoff-900` gave SIGNOFF PASS at all four
-of the grade's configurations (`wfe_lane_900`, `wfe_top_900`,
-`wfe_lane_900_eco`, `wfe_top_900_eco`), and every own check of both
-revisions passed (142.5 minutes), and one `make signoff` at 800 MHz gave
-SIGNOFF PASS at all four of its configurations (`wfe_lane`, `wfe_top`,
-`wfe_lane_eco`, `wfe_top_eco`) with every own check passing (121.6
-minutes), one whole sign-off at a time (*make signoff of release 1.4 at
-commit 5ed3f9a*). Release 1.4 is therefore signed off at both grades. The
-pending list is empty. Commits after 5ed3f9a change documents, records and
-the bench probe target alone.
+**Status.** Release 1.5 (commit 2782631) mends the APB port: a core reset,
+however short, now ends the access that it cuts with `pslverr`, and the
+access is never carried out after it. The tops of both grades are new
+implementations from the RTL, which holds the mended port and release 1.4's
+request skid register; the lanes, outlines, macro places and pins are
+release 1.4's. On a clean checkout of commit 2782631 with an empty build
+folder, one `make signoff-900` gave @@900@@ and one `make signoff` gave
+@@800@@, one whole sign-off at a time (*make signoff of release 1.5 at
+commit 2782631*). @@PENDING@@ Commits after 2782631 change documents and
+records alone.
 
-Release 1.4 is release 1.3's routed tops at both grades with the request
-port's skid slice, made as an ECO and not by a new implementation
-(implementation plan, *Release 1.4 change*; *Skid-slice ECO of release
-1.4*). The lanes do not change. `req_ready` now ends at the request port's
-36 registers, the farthest 37.1 um from its pin (36.2 um in the grade),
-where release 1.3's reached 102 endpoints up to 180.0 um away into the miss
-table. Its worst setup slack in the project's timing of the final tops goes
-from +224.3 to +305.5 ps at 800 MHz and from +146.4 to +163.3 ps in the
-grade. The ECO adds 282 cells at 800 MHz and 308 in the grade, removes 6
-and 8, resizes 1 and 2 and moves the two pulse registers: 1.2% and 1.3% of
-the tops' instances, against 3%. No existing flop's clock arrival moves by
-more than 3.5 ps at SS or FF, except the two moved pulse registers in the
-grade (see the weaknesses below).
+The APB port's core side now holds its reset visible to the APB domain
+until the APB side has acknowledged it, and takes requests again only once
+it has seen that acknowledge fall (implementation plan, *Core reset
+alone*). Accesses can therefore end with `pslverr` until 15 `pclk` cycles
+after `rst_n` rises (interface, *APB port*). The bench's `apb_cut` trials
+sweep 750 writes across short core resets and fail on the port before the
+mend (*APB access cut by a short core reset*).
 
-The pre-ECO tops are release 1.3's, built by the same flow from release
-1.3's RTL, which the build takes from commit 43bc853 with `git archive` into
-`build/release-1.3/` (`RELEASE_BASE_COMMIT` in `flow/flow.mk`); the tree
-holds only the new RTL, so a clone needs that commit in its history. Release
-1.3 stays buildable from its own commit: `git checkout 43bc853` and
-`make signoff` or `make signoff-900`.
+At 4 opening-test units, a response whose record reaches its lane just
+behind a replay from the cache takes 14 cycles to its first entry, against
+the specification's 12. The tile is built with 8 units, where the same case
+takes 11 (`make bench-units-4`, a listed miss).
 
-Release 1.3 (commit 43bc853) was signed off at 800 MHz and 900 MHz in both
-revisions, on a clean checkout each, with one `make signoff-900` (78.9
-minutes) and one `make signoff` (81.2 minutes) (*make signoff of release 1.3
-at commit 43bc853*). Its grade's control mutant 106 survived the design's
-own bench at 1,111 ps, and commit 6ae0df5 added a second bench for it;
-release 1.4's bench catches it at both clocks by itself, and the second
-bench is retired (*Request port testbench of release 1.4*).
-
-Release 1.3 changes only how the flow is set up: the constraints take the
-core period from the file that sources them, a grade adds a layer of
-settings (`grade/900/`), and stages take options that only the grade sets:
-a fixed lane core, pins from a pin file, a bound on the scan-enable tree's
-leaves and fixed revised request pins. Release
-1.2's synthesized netlists, routed layouts and extractions of the base and
-the revision come out of it byte for byte as before, and its own checks and
-sign-off figures are unchanged. Release 1.2's base lane was rebuilt
-from commit c8cbe14 and compared byte for byte as well.
-
-Release 1.2 (commit acdb07c) was signed off at every level of both
-revisions in its own clean `make signoff` (*make signoff of release 1.2 at
-commit acdb07c*). It differed from release 1.1 in the lane limits, which
-name a power only for the macros that the lane holds; in the top, which
-takes each lane's power from the lane's own run; in the revision, whose
-request port buffers stand beside their new pins; and in `make signoff`,
-which keeps the committed tree unchanged until the manifests are written.
-
-Release 1.1 (commit cce7ac9) stays buildable. It was judged against the
-earlier lane limits, which named a power for a `fakeram_256x128` that the
-two-bank lane does not hold, so every level of it was open
-(*make signoff of release 1.1 at commit cce7ac9*). Release 1.0 (commit
-f3e2549) stays buildable, with its figures in its own records (*make
-signoff of the base at commit d57a2be*, *make signoff of both revisions,
-commits d57a2be and f3e2549*).
+Release 1.4 (commit 5ed3f9a) added the request port's skid register as an
+ECO on release 1.3's routed tops and was signed off at both grades (*make
+signoff of release 1.4 at commit 5ed3f9a*). Its ECO's patch, scripts and
+make file stay in `eco/skid/`, outside the build, and run at commit
+5ed3f9a. Release 1.3 (commit 43bc853) added the 900 MHz grade as a layer of
+settings over the flow (`grade/900/`), and release 1.2 (commit acdb07c)
+and release 1.1 (commit cce7ac9) stay buildable from their commits, with
+their figures in their own records.
 
 The documents are in `doc/`: *Rockrose-WFE tile: implementation plan*
 (formats, pipelines, clocks, floorplan, budgets), *Rockrose-WFE tile:
@@ -151,6 +114,25 @@ two banks*).
 
 ## Closed and open
 
+Closed in release 1.5: the APB port's core reset held visible to the APB
+domain until acknowledged, with a pending reset kept through the release,
+so that an access cut by any core reset ends with `pslverr` and is never
+carried out later, an access seen in its setup phase included; the
+crossing list naming both new synchronized levels; the bench's `apb_cut`
+trials (750 writes, 162 with a second reset during the first one's
+handshake), which fail on the port before the mend, and the power-on read
+until the core is seen out of reset; the `pslverr` window after a reset in
+the interface (15 `pclk` cycles, 7.0 measured); the `hit_follow` run and
+`make bench-units-4`, which show the response bound missed at 4 units (14
+cycles) and met at 8 (11), and the plan's *Response path* without its
+exemption of a following replay; twelve corrections of the interface and
+the plan; new implementations of the tops at both grades from the RTL, with
+the top's pins from release 1.2's pin file and the revised request pins
+fixed at both grades, and the scan-enable leaves bounded at 60 um at both;
+the skid ECO's make file, patch and scripts kept outside the build; @@CLOSED@@
+
+Open after release 1.5: @@OPEN@@
+
 Closed in release 1.4: the lock copied (limits unchanged, the testbench no
 longer locked); the request port's skid register in the RTL and as one
 netlist patch on release 1.3's synthesized netlist and routed database at
@@ -206,15 +188,20 @@ Open after release 1.2: nothing on the pending list.
 
 Weaknesses that stand, with their reasons in the records:
 
-* The two pulse registers that the ECO moves into the request region keep
-  their arrivals within 2.1 ps at 800 MHz, but in the grade no leaf near
-  their new place arrives within 5 ps of their old northern leaves: they
-  move by up to 14.95 ps at SS on the placed database (the project's ECO
-  clock check, which lists them and holds every other flop to 5 ps). Their
-  paths are all timed and repaired anew (*Skid-slice ECO of release 1.4*).
+* At 4 opening-test units the response bound of 12 cycles is missed by a
+  record that reaches its lane just behind a replay from the cache (14
+  cycles measured, up to 15 by the plan's count). The tile is built with 8
+  units, where the case takes 11 (`make bench-units-4`, which fails at 4
+  units as it should). The one-cycle case of the plan's count was not
+  formed by the bench (*APB access cut by a short core reset*, section
+  *Response bound at 4 units*).
+* The APB trials apply short core resets only while the core is idle, and
+  read back every 4 `pclk` cycles, so the measured end of the `pslverr`
+  window (7.0 cycles) is known to within 4 cycles. The documented 15
+  cycles come from counting three receiving edges at each synchronizer.
 * The request low word, `req_data[31:0]`, keeps 32 flops that always hold
-  zero, since the ECO reuses release 1.3's netlist; a new implementation
-  could drop them.
+  zero, as release 1.4's patch left them; release 1.5 changed no RTL
+  beyond the APB port.
 * Mutants that survive the benches are listed with their reasons in the
   testbench notes (*Mutants that survive*).
 * The sign-off's DRC deck runs on sampled windows, and ASAP7 has no LVS
@@ -224,9 +211,10 @@ Weaknesses that stand, with their reasons in the records:
 * SRAM paths rest on typical-only views, and power and IR drop on the
   specification's macro powers and the SRAMs' Liberty. The drop is static,
   with ideal supplies at each level's pins.
-* The top's global routing ends with 7 tracks of overflow at the tag
-  macro's pin face, which the router clears (0 violations); the figure moves
-  with the synthesized netlist (*Top around the two-bank lanes*).
+* The top's global routing ends with 18 tracks of overflow at 800 MHz and
+  56 in the grade, at x 25 to 32 um and y 124 to 137 um in the west strip,
+  which the router clears (0 violations); the figure moves with the
+  synthesized netlist.
 * The response inputs take 566 of the top's 987 hold buffers, because their
   locked 0 ps hold budget under the 5% derates now needs two or three hold
   cells an end (*Hold buffers of the top by class*, Release 1.1).
@@ -249,15 +237,14 @@ Weaknesses that stand, with their reasons in the records:
   3 ps of it comes from the flow and the sign-off counting the port budgets
   from different registers (*Lane hold margin from global route to
   sign-off*). The flow was not changed for it.
-* `req_ready` is not registered at its pin. Since release 1.4 it reaches
-  only the request port's 36 registers, the farthest 37.1 um from its pin,
-  and keeps +305.5 ps at 800 MHz and +163.3 ps in the grade at SS in the
-  project's timing (release 1.3: 102 endpoints up to 180 um away, +224.3
-  and +146.4 ps).
-* In the 800 MHz base the request port buffers stand about 30 um from their
-  west-edge pins, kept out of the request registers' region as the
-  revision's were (*Request port buffers beside their pins*). Release 1.4
-  keeps release 1.3's routed base, so they stay there.
+* `req_ready` is not registered at its pin. It reaches only the request
+  port's 36 registers, and keeps +277.1 ps at 800 MHz and +210.7 ps in the
+  grade at SS in the project's request report. The two pulse registers
+  stand farthest from the pin, @@CONE@@.
+* In the 800 MHz base the request port buffers stand 28.8 um from their
+  west-edge pins on the mean (31.7 um at most), kept out of the request
+  registers' region as the revision's were (*Request port buffers beside
+  their pins*). The grade's stand 2.7 um on the mean (6.0 um at most).
 * The hand-off SPEF of each corner is a copy of one extraction, since the
   kit has one set of extraction rules here.
 * The cell counts lie below the specification's estimates. No function was
@@ -270,26 +257,21 @@ model's self-check and the generated cases; the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels; the lane through
 placement and its equivalence with the RTL; the top through placement; the
 early sign-off on both placed designs; and the project's own checks of the
-placed designs. Of the ECO, CI runs what needs no routed base
-(`make skid-ci`): the patch on release 1.3's synthesized top, its
-equivalence proof with the new RTL, the request cone check on the patched
-netlist (its placed and final parts are reported as not checked there),
-the cone check failing on release 1.3's netlist, and the patch refusing a
-bad input. The placed checks read release 1.3's placed top, the pre-ECO
-database. The ECO's layout, clock check and scan shift need release 1.3's
-routed top, which takes longer than CI's 20 minutes, so they run in
-`make signoff` alone. `make model` runs the protocol models (outside CI).
+placed designs, with the request cone check on the synthesized and placed
+top (its final part is reported as not checked there) and on its bad
+inputs; and the bench's `hit_follow` run at 8 units (`make
+bench-hit-follow`). `make bench-units-4` runs it at 4 units too and fails
+there, a listed miss, so it stays outside CI. `make model` runs the
+protocol models (outside CI).
 CI checks the release at 800 MHz alone: the 900 MHz grade is checked by
 its own `make signoff-900` target alone.
 
 `make signoff` runs `make signoff-base`, `make signoff-revision` and
 `make records`, and goes on past a failing step, failing at the end. The
-first rebuilds both levels from the RTL to GDS and the lane's views (the
-top from release 1.3's RTL), makes the ECO'd top from it (`make skid-top`),
+first rebuilds both levels from the RTL to GDS and the lane's views,
 runs the whole sign-off at each level, the own checks, the flat timing of
-the tile, the scan shift of the final netlists, the ECO's proof, clock
-check and request cone, and the request port report before and after the
-ECO (`make skid-request-report`). The second makes the
+the tile, the scan shift of the final netlists and the request cone. The
+second makes the
 revision from the base's routed databases (`make eco`), runs the whole
 sign-off of both levels under the revision's configurations
 (`signoff/wfe_lane_eco.toml`, `signoff/wfe_top_eco.toml`), the revision's
@@ -333,7 +315,7 @@ should be a link to a folder outside the checkout.
 | `tests/cases/` | generated test cases and the faulty inputs of the own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, scan, placement, clock tree, routing and GDS stages |
-| `eco/` | the revision: its constraints, limits and layout stage; `eco/skid/`: release 1.4's netlist patch and ECO stage |
+| `eco/` | the revision: its constraints, limits and layout stage; `eco/skid/`: release 1.4's netlist patch and ECO stage, outside the build |
 | `grade/` | the 900 MHz grade's settings layer, constraints and design-file writer |
 | `handoff/` | the hand-off views and their port reading |
 | `tools/` | the tool-specific make macros, synthesis script and hooks |
