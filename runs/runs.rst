@@ -88,4 +88,12 @@ skid ECO, 900 MHz         top   GDS           +146.3   0        +10.8     --    
 1.4 run, 800 MHz          lane  sign-off      +89.7    0        +5.8      --                0   3,069      *make signoff of release 1.4 at commit 5ed3f9a*
 1.4 run, 800 MHz          top   sign-off      +194.7   0        +9.2      --                0   2,843      *make signoff of release 1.4 at commit 5ed3f9a*
 1.4 run, 800 MHz          rev.  sign-off      +194.7   0        +9.2      --                0   2,843      *make signoff of release 1.4 at commit 5ed3f9a*
+1.5 new top, flow         top   GDS           +205.8   0        +11.0     56                0   2,859      *make signoff of release 1.5 at commit 2147085* (900 MHz)
+1.5 new top, flow         top   GDS           +277.0   0        +10.8     18                0   2,835      *make signoff of release 1.5 at commit 2147085* (800 MHz)
+1.5 run, 900 MHz          lane  sign-off      +43.8    0        +7.2      --                0   3,186      *make signoff of release 1.5 at commit 2147085*
+1.5 run, 900 MHz          top   sign-off      +215.5   0        +8.2      --                0   2,859      *make signoff of release 1.5 at commit 2147085*
+1.5 run, 900 MHz          rev.  sign-off      +158.7   0        +8.2      --                0   2,859      *make signoff of release 1.5 at commit 2147085*
+1.5 run, 800 MHz          lane  sign-off      +89.7    0        +5.8      --                0   3,069      *make signoff of release 1.5 at commit 2147085*
+1.5 run, 800 MHz          top   sign-off      +290.1   0        +9.2      --                0   2,835      *make signoff of release 1.5 at commit 2147085*
+1.5 run, 800 MHz          rev.  sign-off      +261.7   0        +9.2      --                0   2,835      *make signoff of release 1.5 at commit 2147085*
 ========================= ===== ============= ======== ======== ========= ================= === ========== ================================================================

@@ -59,7 +59,6 @@ wfe_lane_eco,setup_slack_ns,0.089703
 wfe_lane_eco,synth_cells,15349
 wfe_lane_eco,timed_endpoints,18838
 wfe_lane_eco,wire_length_um,135681
-wfe_top,power_mw,141.726
 wfe_top,bench_cycles,29531
 wfe_top,bench_flit_to_il_cycles,10
 wfe_top,bench_visit_cycles,7
@@ -71,11 +70,11 @@ wfe_top,exceptions,9
 wfe_top,hold_slack_ns,0.009242
 wfe_top,max_delays_ns,1.25
 wfe_top,period_ns,1.25
+wfe_top,power_mw,141.977
 wfe_top,setup_slack_ns,0.290114
 wfe_top,synth_cells,12556
 wfe_top,timed_endpoints,19224
 wfe_top,wire_length_um,278036
-wfe_top_900,power_mw,159.575
 wfe_top_900,bench_cycles,29769
 wfe_top_900,bench_flit_to_il_cycles,10
 wfe_top_900,bench_visit_cycles,7
@@ -87,11 +86,11 @@ wfe_top_900,exceptions,9
 wfe_top_900,hold_slack_ns,0.008209
 wfe_top_900,max_delays_ns,1.111
 wfe_top_900,period_ns,1.111
+wfe_top_900,power_mw,159.3
 wfe_top_900,setup_slack_ns,0.215505
 wfe_top_900,synth_cells,12615
 wfe_top_900,timed_endpoints,19224
 wfe_top_900,wire_length_um,274376
-wfe_top_900_eco,power_mw,159.575
 wfe_top_900_eco,bench_cycles,29769
 wfe_top_900_eco,bench_flit_to_il_cycles,10
 wfe_top_900_eco,bench_visit_cycles,7
@@ -103,11 +102,11 @@ wfe_top_900_eco,exceptions,9
 wfe_top_900_eco,hold_slack_ns,0.008209
 wfe_top_900_eco,max_delays_ns,1.111
 wfe_top_900_eco,period_ns,1.111
+wfe_top_900_eco,power_mw,159.3
 wfe_top_900_eco,setup_slack_ns,0.158662
 wfe_top_900_eco,synth_cells,12615
 wfe_top_900_eco,timed_endpoints,19224
 wfe_top_900_eco,wire_length_um,274452
-wfe_top_eco,power_mw,141.726
 wfe_top_eco,bench_cycles,29531
 wfe_top_eco,bench_flit_to_il_cycles,10
 wfe_top_eco,bench_visit_cycles,7
@@ -119,6 +118,7 @@ wfe_top_eco,exceptions,9
 wfe_top_eco,hold_slack_ns,0.009242
 wfe_top_eco,max_delays_ns,1.25
 wfe_top_eco,period_ns,1.25
+wfe_top_eco,power_mw,141.977
 wfe_top_eco,setup_slack_ns,0.26173
 wfe_top_eco,synth_cells,12556
 wfe_top_eco,timed_endpoints,19224

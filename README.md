@@ -13,21 +13,22 @@ grade of the same design.
 <img src="runs/wfe_top_layout.png" alt="wfe_top routed, the four lanes on the east side" width="200">
 <img src="runs/wfe_lane_layout.png" alt="wfe_lane routed, the two node buffer banks at the west edge" width="360">
 
-The 900 MHz grade (the clean run of release 1.5 on commit 2782631):
+The 900 MHz grade (the clean run of release 1.5 on commit 2147085):
 
 <img src="runs/wfe_top_900_layout.png" alt="wfe_top of the 900 MHz grade, routed" width="200">
 <img src="runs/wfe_lane_900_layout.png" alt="wfe_lane of the 900 MHz grade, routed" width="360">
 
-**Status.** Release 1.5 (commit 2782631) mends the APB port: a core reset,
+**Status.** Release 1.5 (commit 2147085) mends the APB port: a core reset,
 however short, now ends the access that it cuts with `pslverr`, and the
 access is never carried out after it. The tops of both grades are new
 implementations from the RTL, which holds the mended port and release 1.4's
-request skid register; the lanes, outlines, macro places and pins are
-release 1.4's. On a clean checkout of commit 2782631 with an empty build
-folder, one `make signoff-900` gave @@900@@ and one `make signoff` gave
-@@800@@, one whole sign-off at a time (*make signoff of release 1.5 at
-commit 2782631*). @@PENDING@@ Commits after 2782631 change documents and
-records alone.
+request skid register. The lanes, outlines, macro places and pins are
+release 1.4's. On clean checkouts of commit 2147085 with empty build
+folders, one `make signoff-900` and one `make signoff` each gave SIGNOFF
+PASS at all four configurations (lane, top and both revisions), with every
+own check passed and both hand-off manifests reading the clean checkout
+(*make signoff of release 1.5 at commit 2147085*). The pending list is
+empty. Commits after 2147085 change documents and records alone.
 
 The APB port's core side now holds its reset visible to the APB domain
 until the APB side has acknowledged it, and takes requests again only once
@@ -47,9 +48,10 @@ ECO on release 1.3's routed tops and was signed off at both grades (*make
 signoff of release 1.4 at commit 5ed3f9a*). Its ECO's patch, scripts and
 make file stay in `eco/skid/`, outside the build, and run at commit
 5ed3f9a. Release 1.3 (commit 43bc853) added the 900 MHz grade as a layer of
-settings over the flow (`grade/900/`), and release 1.2 (commit acdb07c)
-and release 1.1 (commit cce7ac9) stay buildable from their commits, with
-their figures in their own records.
+settings over the flow (`grade/900/`). Release 1.2 (commit acdb07c) and
+release 1.1 (commit cce7ac9) stay buildable from their commits, with their
+figures in their own records, and release 1.0's views are described by the
+integration notes at commit f3e2549.
 
 The documents are in `doc/`: *Rockrose-WFE tile: implementation plan*
 (formats, pipelines, clocks, floorplan, budgets), *Rockrose-WFE tile:
@@ -60,51 +62,52 @@ The tools and the steps that each runs are in `tools/README.rst`.
 
 ## Targets and results
 
-The 800 MHz figures of the lane come from *make signoff of release 1.2 at
-commit acdb07c*, which the 800 MHz run of release 1.3 reproduced (*make
-signoff of release 1.3 at commit 43bc853*); those of the top and tile
-come from the 800 MHz run of release 1.4 (*make signoff of release 1.4 at commit 5ed3f9a*), which reproduced release 1.3's for every row that the ECO leaves alone. The last column before the runs gives the 900 MHz grade's figures
-at 1,111 ps, as lane / top / revised top / tile, from the grade's clean run
-of release 1.4 (*make signoff of release 1.4 at commit 5ed3f9a*), unless
-the row names flow timing (*900 MHz grade*). *Sign-off* is the whole `signoff run` of that level,
-and its figures are in `runs/signoff.csv`. *Checks* are the project's own
-(`checks/`), on the placed databases unless the row says otherwise. SRAM
-paths rest on the kit's typical-only SRAM views, and power and IR drop on
-the specification's macro powers, so those figures are estimates.
+Every figure below comes from the two clean runs of release 1.5 (*make
+signoff of release 1.5 at commit 2147085*): the 800 MHz columns from
+`make signoff`, and the last column before the runs from `make signoff-900`
+at 1,111 ps, as lane / top / revised top / tile. *Sign-off* is the whole
+`signoff run` of that level, and its main figures are in
+`runs/signoff.csv`. *Checks* are the project's own (`checks/`), on the
+placed databases unless the row says otherwise, and *flat timing* is the
+tile's own flat check on the final netlists. The request report
+(`eco/request_report.tcl`) and `make bench-units-4`, which gives the
+`hit_follow` figures, ran on the same builds and commit after those runs.
+SRAM paths rest on the kit's typical-only SRAM views, and power and IR drop
+on the specification's macro powers, so those figures are estimates.
 
 | target (specification) | limit | lane | top, base | top, revision | tile, base / revision | 900 MHz grade: lane / top / revision / tile | run |
 |---|---|---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1,250 ps, setup slack >= 0 | +89.7 ps | +194.7 ps | +194.7 ps | +80.4 / +80.4 ps flat | 1,111 ps: +43.8 / +154.5 / +144.3 ps; +36.7 ps flat | sign-off; flat timing |
-| hold at FF (and SS, TT) | slack >= 0 | +5.8 ps | +9.2 ps | +9.2 ps | +8.6 / +8.6 ps flat | +7.2 / +7.3 / +7.3 ps; +9.0 ps flat | sign-off; flat timing |
-| scan shift mode at 100 MHz, setup | slack >= 0 | +5,425 ps | +447.3 ps | +447.3 ps | +438.8 / +438.8 ps flat | +5,425 / +321.9 / +321.9 ps; +317.2 ps flat | sign-off; flat timing |
-| response in (revision 680 ps) | slack >= 0 |  | +460.5 ps at 500 ps | +280.5 ps at 680 ps |  | revision +144.3 ps at 680 ps (sign-off, its worst path); +323.9 ps at 500 ps, +143.7 ps at 680 ps (flow timing) | flow timing of release 1.1 (*Revision on release 1.1's base*); sign-off slack in 1.2 |
-| interaction lists out (revision 625 ps) | slack >= 0 | 685 ps budget from the start | +485.8 ps at 500 ps | +360.8 ps at 625 ps |  | +348.8 ps at 500 ps, +223.7 ps at 625 ps (flow timing) | flow timing of release 1.1; sign-off slack in 1.2 |
-| request pins | west third of the south edge (revision) |  | west edge, M4 | 66 on M5, x 8.1 to 33.0 um of 68.8 um; port buffers 1.3 to 1.5 um from their pins |  | x 8.1 to 33.0 um, as release 1.2; port buffers 1.3 to 1.5 um from their pins (base: 2.7 um mean, 6.0 um at most) | checks (revision pins); *Request port buffers beside their pins* |
-| clock arrivals of the revision | within 5 ps of the base | 0.00 ps |  | 0.25 ps (slow), 0.17 ps (fast), against the ECO'd base |  | 0.00 / 0.29 ps (slow), 0.17 ps (fast), against the ECO'd base | checks (revision clocks) |
-| instances changed by the revision | 3% of each level | 0 of 18,836 |  | 66 moved of 25,190 (0.26%), clock tree unchanged |  | 0 / 66 moved of 25,069 (0.26%), clock tree unchanged | checks (revision disturbance) |
+| core clock at SS, 0.63 V, 100 C | 1,250 ps, setup slack >= 0 | +89.7 ps | +290.1 ps | +261.7 ps | +80.4 / +80.4 ps | 1,111 ps: +43.8 / +215.5 / +158.7 / +36.7 ps | sign-off; flat timing |
+| hold at FF (and SS, TT) | slack >= 0 | +5.8 ps | +9.2 ps | +9.2 ps | +8.6 / +8.6 ps | +7.2 / +8.2 / +8.2 / +8.4 ps | sign-off; flat timing |
+| scan shift mode at 100 MHz, setup | slack >= 0 | +5,424.6 ps | +503.8 ps | +503.8 ps | +492.2 / +492.2 ps | +5,425.3 / +368.4 / +368.4 / +357.7 ps | sign-off; flat timing |
+| response in (revision 680 ps) | slack >= 0 |  | at least +290.1 ps at 500 ps (the worst of every path) | at least +261.7 ps at 680 ps (the worst of every path) |  | revision +158.7 ps at 680 ps, on `rsp_valid` (its worst path) | sign-off |
+| interaction lists out (revision 625 ps) | slack >= 0 | 685 ps budget from the start | at least +397.9 ps at 500 ps (the worst of every output) | +379.6 ps at 625 ps (`il3_data[57]`, the worst of every output) | revision +348.3 ps from lane to port | revision +269.3 ps; flat +229.7 ps | sign-off; flat timing |
+| request pins | west third of the south edge (revision) |  | west edge, M4 | 66 on M5, x 8.064 to 33.048 um of 68.760 um; port buffers 1.3 um from their pins (1.35 um at most) |  | revision x 8.064 to 33.048 um, port buffers 1.33 um at most (base: 2.7 um mean, 6.0 um at most) | checks (revision pins); request report |
+| clock arrivals of the revision | within 5 ps of the base | 0.00 ps |  | 0.28 ps (slow), 0.36 ps (fast) |  | 0.00 / 0.30 ps (slow), 0.20 ps (fast) | checks (revision clocks) |
+| instances changed by the revision | 3% of each level | 0 of 18,836 |  | 66 moved of 24,915 (0.265%), clock tree unchanged |  | 0 / 66 moved of 25,155 (0.262%), clock tree unchanged | checks (revision disturbance) |
 | uncertainty, port budgets, 5% derates | as locked | applied | applied | applied, revised budgets judged |  | applied, crossings bounded by 1,111 ps | sign-off sdc, constrained |
-| clock skew | 100 ps | 26.2 ps | 33.4 ps | 33.4 ps | 59.9 ps flat in release 1.3, not read again | 18.6 / 28.9 / 28.7 ps (flat not read again for release 1.4) | sign-off; flat timing |
-| clock insertion delay | 595 ps | 173 ps | 318 ps | 318 ps | 358 ps flat (late) in release 1.3, not read again | 176 / 293 / 293 ps (flat not read again) | sign-off; flat timing |
-| static IR drop per rail | 3% (1.5% a level) | 0.49% (VDD), 0.45% (VSS) | 0.77% (VDD), 0.48% (VSS) | same | lane and top add to 1.26% | 0.47%, 0.59% lane; 0.87%, 0.54% top and revised top | sign-off ir |
-| power (workload, TT) |  | 24.12 mW (release 1.4's bench) | 141.7 mW (lanes at their own 24.12 mW) | same |  | 27.19 / 159.6 mW (macros at 9/8 of their 800 MHz powers) | sign-off power |
-| SLVT share of cells | 35% | 2.9% | 0.1% |  | 2.3% | 5.0% / 4.9% / - / 5.0% | checks (placed) |
+| clock skew | 100 ps |  |  |  | 44.6 ps (slow), 33.3 ps (fast) over 21,765 flops of top and lanes | 33.5 ps (slow), 24.6 ps (fast) | flat timing |
+| clock insertion delay | 595 ps |  |  |  | 331.4 ps (slow, latest flop) | 362.3 ps | flat timing |
+| static IR drop per rail | 3% (1.5% a level) | 0.48% (VDD), 0.45% (VSS) | 0.77% (VDD), 0.48% (VSS) | same | lane and top add to 1.25% | 0.47%, 0.59% lane; 0.87%, 0.54% top and revised top | sign-off ir |
+| power (workload, TT) |  | 24.17 mW | 142.0 mW (lanes at their own 24.17 mW) | same |  | 27.13 / 159.3 mW (macros at 9/8 of their 800 MHz powers) | sign-off power |
+| SLVT share of cells | 35% | 2.9% | 0.1% |  | 2.3% | 5.0% / 0.2% / - / 4.0% | checks (placed) |
 | lane visit loop (8 units) | 7 cycles | 7 |  |  |  | 7 | testbench workload |
-| response flit to interaction-list entry | 12 cycles |  |  |  | 10 | 10 | testbench workload |
+| response flit to interaction-list entry | 12 cycles |  |  |  | 10 alone, 11 behind a replay from the cache | 10 | testbench workload; `hit_follow` |
+| the same at 4 opening-test units | 12 cycles |  |  |  | **14 behind a replay (missed)**, 12 alone | not run | `make bench-units-4` |
+| APB access cut by a core reset | ends with `pslverr`, no effect |  | 750 trials pass; last `pslverr` 7.0 `pclk` cycles after `rst_n` rises (15 stated) | same RTL |  | 750 pass; 7.1 cycles | testbench `apb_cut` |
 | channels between lanes | 12 um |  | 5.98 um | same |  | 5.98 um | checks |
-| top outline | about 1.5:1, taller N-S |  | 1.504:1 (206.28 x 310.23 um) | same |  | 206.28 x 310.23 um, pins as release 1.2 | checks |
-| lane outline | 2:1, wider E-W | 1.995:1 (127.12 x 63.72 um) |  |  |  | 127.12 x 63.72 um, pins as release 1.2 | checks |
+| top outline | about 1.5:1, taller N-S |  | 1.504:1 (206.28 x 310.23 um) | same |  | 206.28 x 310.23 um | checks |
+| lane outline | 2:1, wider E-W | 1.995:1 (127.12 x 63.72 um) |  |  |  | 127.12 x 63.72 um | checks |
 | lane starting utilization | 53% | 53.0% |  |  |  | 53.8% | checks |
 | lane die area (goal at RTL freeze) | at most 8,300 um2 | 8,099.8 um2 |  |  |  | 8,100.1 um2 | sign-off goals |
-| cells (estimate) | lane 26,000, top 15,000, tile 119,000 | 15,340 | 12,647 | 12,647 | 74,007 synthesized | 16,111 / 12,689 / 12,689; 77,133 synthesized | sign-off size, levels |
-| SRAM macros | 17 | 4 | 5 | 5 | 21 (node buffer in two banks) | 4 / 5 / 5; 21 | sign-off macros |
+| cells (estimate) | lane 26,000, top 15,000, tile 119,000 | 15,340 | 12,551 | 12,551 | 73,911 (top and four lanes) | 16,111 / 12,610 / 12,610 / 77,054 | sign-off size |
+| SRAM macros | 17 | 4 | 5 | 5 | 21 (node buffer in two banks) | 4 / 5 / 5 / 21 | sign-off macros |
 | routing layers | lane M1-M6, top M1-M7 | M6 | M7 | M7 |  | M6 / M7 / M7 | sign-off routing; checks |
 | DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |  | 0, pass, 0 at all three | sign-off drc, lvs, routing |
-| coverage (lines, branches) | 90% | 99.4%, 98.9% | 99.7%, 99.5% | 99.7%, 99.5% |  | 99.4%, 98.9% / 99.7%, 99.5% / same | sign-off coverage |
-| mutants (all, control) | 26 of 30, 14 of 20 | 28, 20 | 29, 20 | 29, 20 |  | 28, 20 / 29, 20 / 29, 20 by the design's own bench (control mutant 106 caught at both clocks) | sign-off mutants |
-| `req_ready` cone (release 1.4) | ends in the request port |  | 36 registers, farthest 37.1 um (release 1.3: 102, 180.0 um) | 36, 41.5 um |  | top 36, 36.2 um; revision 40.6 um | checks (request cone) |
-| `req_ready` setup slack at SS (release 1.4) | slack >= 0 |  | +305.5 ps (release 1.3: +224.3 ps) |  |  | +163.3 ps (release 1.3: +146.4 ps) | request report (`make skid-request-report`) |
-| instances changed by the ECO | 3% of the top |  | 291 of 24,914 (1.17%): 282 added, 6 removed, 1 resized, 2 moved; 396 nets rerouted |  |  | 320 of 24,769 (1.29%): 308, 8, 2, 2; 467 nets rerouted | sign-off frozen |
-| clock arrivals of existing flops after the ECO | within 5 ps of release 1.3 |  | 2.52 ps placed, 3.50 ps final |  |  | 2.67 ps placed, 2.51 ps final; the two moved pulse registers up to 14.95 ps | checks (ECO clocks) |
+| coverage (lines, branches) | 90% | 99.4%, 98.9% | 99.8%, 99.5% | 99.8%, 99.5% |  | same at both clocks | sign-off coverage |
+| mutants (all, control) | 26 of 30, 14 of 20 | 28, 20 | 29, 20 | 29, 20 |  | 28, 20 / 29, 20 / 29, 20 | sign-off mutants |
+| `req_ready` cone | ends in the request port |  | 36 registers, farthest 104.0 um | 36, 108.4 um |  | top 36, 131.2 um; revision 135.6 um | checks (request cone) |
+| `req_ready` setup slack at SS | slack >= 0 |  | +277.1 ps | +251.5 ps |  | +210.7 ps; revision +180.0 ps | request report |
 
 The tile has 21 macros against the specification's estimate of 17, because
 each lane holds its node buffer in two `fakeram_256x64` banks: one 84 um
@@ -129,9 +132,14 @@ exemption of a following replay; twelve corrections of the interface and
 the plan; new implementations of the tops at both grades from the RTL, with
 the top's pins from release 1.2's pin file and the revised request pins
 fixed at both grades, and the scan-enable leaves bounded at 60 um at both;
-the skid ECO's make file, patch and scripts kept outside the build; @@CLOSED@@
+the skid ECO's make file, patch and scripts kept outside the build; one
+clean `make signoff-900` and one clean `make signoff` at commit 2147085,
+each with all four configurations at SIGNOFF PASS, every own check passed
+and both hand-off manifests reading the clean checkout.
 
-Open after release 1.5: @@OPEN@@
+Open after release 1.5: nothing on the pending list. The response bound at
+4 opening-test units is missed (the first weakness below), and the
+weaknesses below stand.
 
 Closed in release 1.4: the lock copied (limits unchanged, the testbench no
 longer locked); the request port's skid register in the RTL and as one
@@ -203,7 +211,10 @@ Weaknesses that stand, with their reasons in the records:
   zero, as release 1.4's patch left them; release 1.5 changed no RTL
   beyond the APB port.
 * Mutants that survive the benches are listed with their reasons in the
-  testbench notes (*Mutants that survive*).
+  testbench notes (*Mutants that survive*). Of the lane's 30 drawn mutants
+  the lane's own bench catches 26 and its control mutants 19 of 20, the
+  least that the limits allow for the first; the tile bench catches the
+  others (sign-off mutants, which pass on both benches together).
 * The sign-off's DRC deck runs on sampled windows, and ASAP7 has no LVS
   deck, so LVS traces metal to the cells' pins.
 * The lane's rtl proof leaves 136 compare points (sums in the test units) to
@@ -215,11 +226,13 @@ Weaknesses that stand, with their reasons in the records:
   56 in the grade, at x 25 to 32 um and y 124 to 137 um in the west strip,
   which the router clears (0 violations); the figure moves with the
   synthesized netlist.
-* The response inputs take 566 of the top's 987 hold buffers, because their
-  locked 0 ps hold budget under the 5% derates now needs two or three hold
-  cells an end (*Hold buffers of the top by class*, Release 1.1).
+* The top's hold repair adds 818 buffers at 800 MHz and 1,009 in the grade.
+  In release 1.1's top the response inputs took 566 of 987, because their
+  locked 0 ps hold budget under the 5% derates needs two or three hold cells
+  an end (*Hold buffers of the top by class*, Release 1.1). The new tops'
+  buffers were not sorted by class again.
 * The grade's lane keeps +7.2 ps of hold at FF at sign-off after a repair
-  to 15 ps, at the cost of 1,131 hold buffers, and the grade's top +6.9 ps
+  to 15 ps, at the cost of 1,131 hold buffers, and the grade's top +8.2 ps
   after a repair to 10 ps. The causes of the loss are the release's
   (*900 MHz grade*, Hold margin).
 * The top's request registers' region overlaps lane 3's register region at
@@ -229,9 +242,9 @@ Weaknesses that stand, with their reasons in the records:
 * The grade's base request port buffers stand 6.0 um at most from their
   pins (2.7 um on the mean): 66 buffers in the rows beside a 24 um band of
   pins.
-* The grade's pins come from pin files written from release 1.2's routed
-  layouts and committed; a change of release 1.2's pins would need them
-  written again (`grade/pins.py`).
+* The top's pins at both grades and the grade's lane pins come from pin
+  files written from release 1.2's routed layouts and committed; a change of
+  release 1.2's pins would need them written again (`grade/pins.py`).
 * The lane's final hold at FF (+5.8 ps) lies under its own 10 ps repair margin,
   though met. The loss from the last repair to sign-off reaches 10.0 ps, and
   3 ps of it comes from the flow and the sign-off counting the port budgets
@@ -240,7 +253,9 @@ Weaknesses that stand, with their reasons in the records:
 * `req_ready` is not registered at its pin. It reaches only the request
   port's 36 registers, and keeps +277.1 ps at 800 MHz and +210.7 ps in the
   grade at SS in the project's request report. The two pulse registers
-  stand farthest from the pin, @@CONE@@.
+  stand farthest from the pin, 104.0 um at 800 MHz and 131.2 um in the
+  grade on the final tops (request cone check), against 37.1 and 36.2 um in
+  release 1.4's ECO'd tops. The slack above is read with that wire.
 * In the 800 MHz base the request port buffers stand 28.8 um from their
   west-edge pins on the mean (31.7 um at most), kept out of the request
   registers' region as the revision's were (*Request port buffers beside
@@ -264,7 +279,9 @@ bench-hit-follow`). `make bench-units-4` runs it at 4 units too and fails
 there, a listed miss, so it stays outside CI. `make model` runs the
 protocol models (outside CI).
 CI checks the release at 800 MHz alone: the 900 MHz grade is checked by
-its own `make signoff-900` target alone.
+its own `make signoff-900` target alone. On a clean clone of commit 2147085,
+with an empty `HOME`, `bash .ci/run` passed in 753 seconds, beside the
+grade's sign-off run.
 
 `make signoff` runs `make signoff-base`, `make signoff-revision` and
 `make records`, and goes on past a failing step, failing at the end. The
