@@ -16,16 +16,14 @@ unchanged.
 
 Each figure below names the view or run that it was read from. The views
 are those that ``make handoff`` writes to ``build/handoff/base/`` and
-``build/handoff/eco/``. Release 1.5 has not been signed off yet. Its pin,
-scan and revision figures were read from its layout build at both grades
-(the final DEFs and the project's own checks). The figures of timing, clock
-latency, static drop and power are still those of earlier releases' views
-and sign-off runs, whose tops were earlier layouts, and each names its
-release. They stand until release 1.5's sign-off run replaces them. The
-revision differs from its base in the places of the 66 request port
-buffers alone (66 of the top's 30,640 instances at 800 MHz, 0.215%, in the
-revision's disturbance check). Release 1.0's views (a 252.018 x 378 um top)
-are described by this document at commit f3e2549.
+``build/handoff/eco/``. Release 1.5's figures are read from its views and
+sign-off runs at both grades, as built by *make signoff of release 1.5 at
+commit 2147085*, and are those of the 800 MHz build unless the 900 MHz
+grade is named. A figure that those views do not give names the earlier
+release it comes from. The revision differs from its base in the places of
+the 66 request port buffers alone (66 of the top's 24,915 instances at
+800 MHz, 0.265%, in the revision's disturbance check). Release 1.0's views
+(a 252.018 x 378 um top) are described by this document at commit f3e2549.
 
 Views
 -----
@@ -176,11 +174,13 @@ their paths timed. The resets are bounded by ``set_max_delay 1250
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded
 with 5 fF in the SDC.
 
-In release 1.2's written SDC the reference registers were
-``u_req.req_data[27]$_SDFFE_PP0P_/CLK`` for ``clk`` and
-``u_apb.access_write_data[3]$_DFFE_PP_/CLK`` for ``pclk``, in both modes of
-both revisions, since the revision keeps the base's clock tree. Release
-1.5's new clock tree can choose others.
+In release 1.5's written SDC at 800 MHz the reference registers are
+``u_miss.g_entry[6].node[0]$_DFF_P_/CLK`` for ``clk`` and
+``u_apb.access_write_data[0]$_DFFE_PP_/CLK`` for ``pclk``, the same in both
+modes of both revisions, since the revision keeps the base's clock tree. At
+900 MHz they are ``u_req.slot_state[15]$_SDFFE_PP0P_/CLK`` and
+``u_apb.access_address[0]$_DFFE_PP_/CLK``, again in both modes of both
+revisions.
 
 The lane's budgets are the project's own, derived from the top's, and
 apply inside the tile.
@@ -198,8 +198,10 @@ lane ports                                      dir   func      shift
 
 The lane's 685 ps is the top's revised 625 ps plus 60 ps for the top's
 port buffer strip, so the base lane already serves the revision. Its
-reference register in the written SDC is
-``u_group.slots[0].words[0].member_word[101]$_DFF_P_/CLK``.
+reference register in release 1.5's written SDC at 800 MHz is
+``u_group.slots[0].words[0].member_word[101]$_DFF_P_/CLK``, in both modes
+of both revisions, and ``u_il.places[0].entry[100]$_DFF_P_/CLK`` at
+900 MHz.
 
 Clocks
 ------
@@ -219,26 +221,28 @@ bounded by ``set_max_delay 1250 -ignore_clock_latency`` in both directions,
 and their hold is not checked. A chip-level tool must keep the two clocks
 asynchronous to each other.
 
-The clock latency in release 1.2's timing model, read from the written
-Liberty as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
-the clock pin (rising edge, 0 ps input transition), in ps:
+The clock latency in release 1.5's 800 MHz timing models of the base,
+read from the written Liberty as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the clock pin (rising edge, 0 ps input
+transition), in ps. The revision's models give the same figures.
 
 ======================= ============= ============= =============
 arc                     slow          typical       fast
 ======================= ============= ============= =============
-top ``clk``, min / max  232.8 / 318.8 175.7 / 240.1 143.1 / 195.7
-top ``pclk``, min / max 44.0 / 50.8   32.9 / 39.1   26.9 / 32.6
+top ``clk``, min / max  218.5 / 289.4 165.6 / 222.4 135.8 / 186.0
+top ``pclk``, min / max 48.9 / 55.5   36.4 / 42.5   29.4 / 35.1
 lane ``clk``, min / max 116.1 / 166.8 87.5 / 126.0  71.3 / 103.9
 ======================= ============= ============= =============
 
-At the largest tabulated input transition the top's ``clk`` latency at slow
-is 261.7 / 347.4 ps. Release 1.2's revision slow model gives 104.8 ps at
-the lanes' clock pins to 334.7 ps at the latest register (its latency
-report), and its request port buffers stood 1.3 to 1.5 um from their pins
-(*Request port buffers beside their pins*). The revision's clock tree is
-the base's. In release 1.5 its clock arrivals are within 0.37 ps (slow) and
-0.25 ps (fast) of the base at every flop and macro clock pin at 800 MHz
-(the revision's clock check).
+At the largest tabulated input transition (300.2 ps) the top's ``clk``
+latency at slow is 245.6 / 316.3 ps. The revision's slow model gives
+91.7 ps at the lanes' clock pins to 303.9 ps at the latest register (its
+latency report), as the base's does. The revision's clock tree is the
+base's. Its clock arrivals are within 0.28 ps (slow) and 0.36 ps (fast) of
+the base at every flop and macro clock pin at 800 MHz, and within 0.30 ps
+and 0.20 ps at 900 MHz (the revision's clock check). Its request port
+buffers stand 1.31 um from their pins on the mean and 1.35 um at most
+(1.33 um at 900 MHz), in the request report of the same builds.
 
 Resets
 ------
@@ -279,9 +283,9 @@ chains come from the flow settings (``chains {pclk 1 clk 3}`` at the top,
 ``{clk 2}`` in each lane) and are listed as inserted ports held by
 ``scan_en = 0`` in the sign-off configuration of both levels. Lengths are
 those of the flow's scan stitching in release 1.5, the same at both grades,
-as the scan checks of its build read them. The lane chains' route through
-the top was read from the routed top database by tracing each lane scan
-pin to the top's ports.
+as the scan checks of its sign-off build read them. The lane chains' route
+through the top was read from the routed top database by tracing each lane
+scan pin to the top's ports.
 
 ============ ====== ======= ======= ============================================
 chain        clock  flops   inverts path
@@ -313,7 +317,7 @@ Supplies
 ============ ======== ===== ======================================================
 level        net      layer pin shapes
 ============ ======== ===== ======================================================
-top          VDD, VSS M7    20 vertical straps each, 0.544 um wide, at a 10.8 um
+top          VDD, VSS M7    19 vertical straps each, 0.544 um wide, at a 10.8 um
                             pitch, over the full height
 lane         VDD, VSS M6    12 horizontal straps each, 0.288 um wide, at a 5.4 um
                             pitch
@@ -326,14 +330,15 @@ because the abstract blocks M1 to M7.
 
 The specification's 3% static IR drop is shared as 1.5% for the top and
 1.5% for the lane, because their drops add (``ir_drop_pct`` in each
-level's sign-off limits). The lane's worst rail dropped 0.49% (``VDD``;
+level's sign-off limits). The lane's worst rail dropped 0.48% (``VDD``;
 ``VSS`` 0.45%) and the top's 0.77% (``VDD``; ``VSS`` 0.48%) in release
-1.2's sign-off of both revisions, so the two add to 1.26%. The lane's
-workload power there is 24.22 mW, and the top counts each lane with that
-figure of the lane's own run, for 142.1 mW in all. The drops were computed
-with the specification's macro powers of 6 mW for each 256x128 SRAM, 4 mW
-for each 256x64 bank and 1.5 mW for each 32x46 SRAM, added to the SRAMs'
-Liberty power, with ideal supplies at the level's own pins.
+1.5's sign-off of both revisions at 800 MHz, so the two add to 1.26%
+(0.484% and 0.771% before rounding) against the specification's 3%. The
+lane's workload power there is 24.17 mW, and the top counts each lane with
+that figure of the lane's own run, for 142.0 mW in all. The drops were
+computed with the specification's macro powers of 6 mW for each 256x128
+SRAM, 4 mW for each 256x64 bank and 1.5 mW for each 32x46 SRAM, added to
+the SRAMs' Liberty power, with ideal supplies at the level's own pins.
 
 Port reading
 ------------
@@ -344,7 +349,9 @@ each corner and the final netlist's module header, and prints a verdict
 line per view. ``make handoff-base`` and ``make handoff-eco`` stop when any
 view differs. ``make bad-handoff-ports`` shows the reading failing on a
 top LEF without ``req_ready``. The lines of the base are recorded in
-*Hand-off views, first build*.
+*Hand-off views, first build*. In release 1.5 the reading passed for every
+view of both revisions at both grades (``reports/port_reading.txt`` of each
+folder).
 
 Sign-off and listed misses
 --------------------------
@@ -355,11 +362,12 @@ level's report is missing, when it judged another design, or when the
 GDS it judged is not the one handed off. A report of any verdict is
 handed on as it stands, and ``MANIFEST.rst`` lists each verdict.
 
-Release 1.5 has not been signed off yet, and no earlier verdict covers
-its new tops. In release 1.2 every level of both revisions gave SIGNOFF
-PASS with an empty pending list (*make signoff of release 1.2 at commit
-acdb07c*), and so did every level of both grades in release 1.4 (*make
-signoff of release 1.4 at commit 5ed3f9a*).
+In release 1.5 every level of both revisions gave SIGNOFF PASS at both
+grades, with no check left unrun and no miss listed (*make signoff of
+release 1.5 at commit 2147085*). The lane passed 29 checks and the top 30
+in the base, where ``frozen`` does not apply, and 30 and 31 in the
+revision. ``antenna`` applies to no run, because the kit has no antenna
+rules.
 
 Not read
 --------
@@ -367,8 +375,7 @@ Not read
 No separate typical-corner extraction exists, crosstalk was not analysed,
 and the timing model's handling of the clock crossings was not checked.
 The revision's timing models were not compared with the base's line by
-line. Release 1.5's hand-off views have not been built yet, so its port
-reading, timing models and written SDC were not read.
+line.
 
 900 MHz grade
 -------------
@@ -388,14 +395,14 @@ chip integration the grade differs from the release in timing:
   plan, *900 MHz grade*). The crossings between ``clk`` and ``pclk`` and the
   asynchronous resets are bounded by ``set_max_delay 1111`` in both modes.
 * The macro powers of the limits scale by 9/8 with the clock. The lane
-  draws 27.28 mW at the workload and the tile 159.9 mW, against 24.22 and
-  142.1 mW at 800 MHz (the sign-off's power in release 1.3, an estimate).
+  draws 27.13 mW at the workload and the tile 159.3 mW, against 24.17 and
+  142.0 mW at 800 MHz (the sign-off's power in release 1.5, an estimate).
 
-The grade was first signed off in release 1.3: in *make signoff of release
-1.3 at commit 43bc853* its four configurations gave SIGNOFF PASS, its own
-checks passed, and both manifests read ``PASS tree: clean checkout of
-commit 43bc853``. Its views are for integration as the release's are, with
-the differences above.
+The grade was first signed off in release 1.3. In *make signoff of
+release 1.5 at commit 2147085* its four configurations gave SIGNOFF PASS,
+its own checks passed, and both manifests read ``PASS tree: clean checkout
+of commit 21470854a53646e8da91285fb2d61253601dadf8``. Its views are for
+integration as the release's are, with the differences above.
 
 Release 1.5
 -----------
@@ -423,5 +430,5 @@ For chip integration:
 * The base tops are new implementations, so their sign-off has no
   ``frozen`` check. Each revision's ``frozen`` check compares it with its
   own grade's base.
-* ``make handoff`` writes the views of both revisions from the new tops,
-  as above.
+* The views of both revisions at both grades are built from the new tops
+  and signed off (section *Sign-off and listed misses*).

@@ -88,7 +88,7 @@ on the specification's macro powers, so those figures are estimates.
 | uncertainty, port budgets, 5% derates | as locked | applied | applied | applied, revised budgets judged |  | applied, crossings bounded by 1,111 ps | sign-off sdc, constrained |
 | clock skew | 100 ps |  |  |  | 44.6 ps (slow), 33.3 ps (fast) over 21,765 flops of top and lanes | 33.5 ps (slow), 24.6 ps (fast) | flat timing |
 | clock insertion delay | 595 ps |  |  |  | 331.4 ps (slow, latest flop) | 362.3 ps | flat timing |
-| static IR drop per rail | 3% (1.5% a level) | 0.48% (VDD), 0.45% (VSS) | 0.77% (VDD), 0.48% (VSS) | same | lane and top add to 1.25% | 0.47%, 0.59% lane; 0.87%, 0.54% top and revised top | sign-off ir |
+| static IR drop per rail | 3% (1.5% a level) | 0.48% (VDD), 0.45% (VSS) | 0.77% (VDD), 0.48% (VSS) | same | lane and top add to 1.26% | 0.47%, 0.59% lane; 0.87%, 0.54% top and revised top | sign-off ir |
 | power (workload, TT) |  | 24.17 mW | 142.0 mW (lanes at their own 24.17 mW) | same |  | 27.13 / 159.3 mW (macros at 9/8 of their 800 MHz powers) | sign-off power |
 | SLVT share of cells | 35% | 2.9% | 0.1% |  | 2.3% | 5.0% / 0.2% / - / 4.0% | checks (placed) |
 | lane visit loop (8 units) | 7 cycles | 7 |  |  |  | 7 | testbench workload |
