@@ -149,7 +149,8 @@ gave at SS::
     900 base      req_ready +210.7 ps, request outputs +276.2 ps, port buffers 2.71 um mean, 6.01 um at most
     900 revision  req_ready +180.0 ps, request outputs +274.2 ps, port buffers 1.31 um mean, 1.33 um at most
 
-and ``make bench-units-4`` on a third clone of the same commit::
+and ``make bench-units-4`` in a fresh build folder on the same RTL and
+testbench::
 
     8 units: FIGURE follow_flit_to_il_cycles 11
     4 units: FIGURE alone_flit_to_il_cycles 12

@@ -70,8 +70,9 @@ at 1,111 ps, as lane / top / revised top / tile. *Sign-off* is the whole
 `runs/signoff.csv`. *Checks* are the project's own (`checks/`), on the
 placed databases unless the row says otherwise, and *flat timing* is the
 tile's own flat check on the final netlists. The request report
-(`eco/request_report.tcl`) and `make bench-units-4`, which gives the
-`hit_follow` figures, ran on the same builds and commit after those runs.
+(`eco/request_report.tcl`) ran on the same builds after those runs, and
+`make bench-units-4`, which gives the `hit_follow` figures, on the same
+RTL and testbench.
 SRAM paths rest on the kit's typical-only SRAM views, and power and IR drop
 on the specification's macro powers, so those figures are estimates.
 
